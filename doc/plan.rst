@@ -1,0 +1,209 @@
+Input color corrector
+=====================
+
+The input color corrector (ICC) is a hard macro in ASAP7 that corrects the color of one UHD video stream at one pixel per clock. The pixel clock is the 4K120 raster rate, 4400 x 2250 x 120 = 1.188 GHz (841.75 ps). A video die carries 24 copies in two columns of twelve. Video enters each copy on its west edge and leaves on its east edge toward the crosspoint. A configuration ring on its own 100 MHz clock runs north to south through each column, and copies stacked in a column chain their ring and scan pins by abutment. The macro is one flat level, ``icc``.
+
+The ports, the ring, the register map and everything else that is seen at the boundary are specified in the interface document (``interface.rst``). This document specifies the function of each unit bit for bit, the pipeline, the clocks and the physical plan. The Python model in ``model/`` implements the same definitions and is the reference for every test.
+
+Pipeline
+--------
+
+Each pixel is three 12-bit codes, R, G and B. The units follow each other in the order below, each one module. The pipeline never stalls. Gaps in the input pass down the pipeline as empty slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 8 8 50
+
+   * - Unit
+     - Module
+     - SRAMs
+     - Clocks
+     - Stages
+   * - Input
+     - ``icc_input``
+     -
+     - 1
+     - input register, which is the linearize SRAM address register
+   * - Linearize
+     - ``icc_linearize``
+     - 3
+     - 5
+     - SRAM, read register, then 3 clocks of interpolation and rounding
+   * - Exposure and balance
+     - ``icc_gain``
+     -
+     - 2
+     - product, rounding
+   * - Matrix
+     - ``icc_matrix``
+     -
+     - 10
+     - products (2), first sum (3), second sum (3), rounding to binary16 (2)
+   * - Log encode
+     - ``icc_log``
+     - 3
+     - 4
+     - SRAM, read register, interpolation (2)
+   * - Grade
+     - ``icc_grade``
+     -
+     - 5
+     - slope and offset (2), saturation about luma (3)
+   * - Qualify
+     - ``icc_qualify``
+     -
+     - 10
+     - order (1), hue divider (4), keys (2), offsets (3)
+   * - Re-encode
+     - ``icc_reencode``
+     - 3
+     - 5
+     - SRAM, read register, interpolation (2), output register
+
+The latency is 42 clocks from the edge that accepts a pixel to the edge at which the receiver samples it, against the limit of 56. The 14 clocks of margin are unused. A table stage's SRAM takes two of its clocks: the SRAM's own input register and the read register. The address register belongs to the unit before it, and a 2:1 multiplexer between that register and the SRAM pins lets the configuration bus reach the port in clocks with no valid pixel.
+
+Each stage's data registers load only when a valid pixel enters them, and share one clock gate per stage. Valid, start-of-frame, end-of-line and swap bits run on the free clock and are reset.
+
+Number formats
+--------------
+
+Binary16 has a sign, 5 exponent bits with bias 15 and 10 fraction bits. Its largest finite value is 65504 and its smallest subnormal 2^-24. FP32 has a sign, 8 exponent bits with bias 127 and 23 fraction bits. Codes are unsigned integers of the stated width.
+
+The rules below hold in every unit.
+
+* Every rounding is round to nearest, ties to even (RNE).
+* Subnormal binary16 values are produced and read as such. No FP32 subnormal can arise (see Matrix).
+* A result beyond the largest finite value saturates to it, with its sign: 65504 in binary16, 65535 for a 16-bit code, 4095 for a 12-bit code. A code result below 0 saturates to 0.
+* No unit produces an infinity or a NaN. A binary16 operand from a table or a coefficient register whose exponent field is all ones is read as the largest finite value of its sign (0x7bff or 0xfbff), whatever its fraction.
+* A result that is exactly zero, or that rounds to zero, is +0 (0x0000). A -0 operand is read as zero.
+
+Rounding a real value v to binary16 follows "Low-precision conversions in C", 15.7, with saturation in place of overflow to infinity. With e = floor(log2 abs(v)), limited below to -14, the quantum is 2^(e-10). The value is divided by the quantum and rounded to an integer n by RNE. A carry that makes n equal to 2^11 moves into the exponent. A result above 65504 becomes 65504 with the sign of v. A zero n gives +0.
+
+For an integer a and a shift k of at least 1, ``rne(a, k)`` is a / 2^k rounded to the nearest integer, ties to even. In two's complement it is q = a >> k (arithmetic, toward minus infinity) and r = a - q * 2^k, with q incremented when r > 2^(k-1), or when r = 2^(k-1) and q is odd. Every fixed-point unit below rounds with ``rne``.
+
+Unit functions
+--------------
+
+Input
+~~~~~
+
+The input register takes ``s_axis_tdata``, ``tuser`` and ``tlast`` when ``s_axis_tvalid`` is high. It marks the pixel as the carrier of the swap when it has ``tuser`` set and a commit is armed.
+
+Linearize
+~~~~~~~~~
+
+For each component with 12-bit code x, the SRAM address is x[11:4] and the interpolation weight is f = x[3:0]. The table word holds the binary16 base b in bits 15:0 and the binary16 slope s in bits 31:16. The result is
+
+    y = round16(b + s * f / 16)
+
+where the sum is exact and round16 rounds once to binary16. The exact sum is a multiple of 2^-28 and below 2^17 in magnitude, so it fits a signed fixed-point word with 28 fraction bits and 17 integer bits, and the unit adds in that word before it rounds.
+
+Exposure and balance
+~~~~~~~~~~~~~~~~~~~~
+
+For each component, y = round16(x * g[c]), with x from linearize and g[c] the binary16 gain of the component. The product is exact before the one rounding.
+
+Matrix
+~~~~~~
+
+For each output component r, with inputs x0, x1 and x2 (R, G and B) and coefficients m[r][k]:
+
+    p0 = m[r][0] * x0,  p1 = m[r][1] * x1,  p2 = m[r][2] * x2
+    s1 = fp32(p0 + p1)
+    s  = fp32(s1 + p2)
+    y[r] = round16(s)
+
+A product of two binary16 values has at most 22 significant bits and lies between 2^-48 and 2^32 in magnitude, so every product is an exact FP32 value. Every product is a multiple of 2^-48, and so is every sum: a sum that needs rounding to 24 bits is at least 2^-24, and its quantum is at least 2^-47. No sum can therefore be an FP32 subnormal, and no sum can overflow FP32. fp32() rounds the exact sum to FP32 by RNE. An exact zero sum is +0. The summation order is fixed: p0 and p1 first, then p2. round16(s) is the rounding to binary16 defined above, applied to the FP32 value s.
+
+Log encode
+~~~~~~~~~~
+
+The binary16 input x = {sign, exponent[4:0], fraction[9:0]} gives the SRAM address {sign, exponent, fraction[9:8]} and the weight t = fraction[7:0]. The table word holds an unsigned 16-bit base b in bits 15:0 and a signed 16-bit slope s in bits 31:16. The result is the 16-bit code
+
+    y = clamp(b + rne(s * t, 8), 0, 65535)
+
+Grade
+~~~~~
+
+With 16-bit codes v[c], slopes k[c] and the saturation a (unsigned, 10 fraction bits) and offsets o[c] (signed 12-bit, in units of 16 codes):
+
+    u[c] = clamp(rne(v[c] * k[c], 10) + 16 * o[c], 0, 65535)
+    Y    = rne(1076 * u[0] + 2777 * u[1] + 243 * u[2], 12)
+    w[c] = clamp(Y + rne(a * (u[c] - Y), 10), 0, 65535)
+
+The luma weights are the Rec.2020 coefficients 0.2627, 0.6780 and 0.0593 in units of 2^-12, chosen to sum to exactly 4096, so Y never exceeds 65535.
+
+Qualify
+~~~~~~~
+
+Hue is hexagonal, in 1536 steps per turn (six sectors of 256), taken from the graded codes r, g and b (w[0], w[1], w[2]). The sector is fixed by the comparisons r >= g, g >= b and r >= b, which also resolve ties:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 12 12 34
+
+   * - Order
+     - Sector
+     - Max
+     - Mid
+     - Min
+     - Hue H
+   * - r >= g >= b
+     - 0
+     - r
+     - g
+     - b
+     - q
+   * - g > r >= b
+     - 1
+     - g
+     - r
+     - b
+     - 511 - q
+   * - g >= b > r
+     - 2
+     - g
+     - b
+     - r
+     - 512 + q
+   * - b > g > r
+     - 3
+     - b
+     - g
+     - r
+     - 1023 - q
+   * - b > r >= g
+     - 4
+     - b
+     - r
+     - g
+     - 1024 + q
+   * - r >= b > g
+     - 5
+     - r
+     - b
+     - g
+     - 1535 - q
+
+Here q = min(255, floor(256 * (mid - min) / (max - min))), the 8 quotient bits of a restoring divider. A grey pixel (max = min) has no hue, and every key is 0.
+
+For vector i with center C[i] (11 bits), width W[i] (8 bits), softness S[i] (8 bits) and signed 8-bit offsets O[i][c]:
+
+    d0     = abs(H - C[i])
+    dist   = min(d0, abs(1536 - d0))
+    key[i] = 0                                   if dist >= W[i] or the pixel is grey
+             255 - min(255, (dist * S[i]) >> 2)  otherwise
+    acc[c] = sum over i of key[i] * O[i][c]
+    z[c]   = clamp(w[c] + rne(acc[c], 2), 0, 65535)
+
+Re-encode
+~~~~~~~~~
+
+The 16-bit code x gives the SRAM address x[15:8] and the weight t = x[7:0]. The table word holds an unsigned 16-bit base b in bits 15:0 and a signed 16-bit slope s in bits 31:16. The 12-bit output is
+
+    y = clamp(rne(256 * b + s * t, 12), 0, 4095)
+
+Coefficient swap
+----------------
+
+Every unit keeps each coefficient in a shadow register and an active register. The swap bit travels with the start-of-frame pixel that follows a commit. A coefficient that a unit uses in its stage k is copied from shadow to active when the swap bit enters stage k, so the pixel with the swap bit and every later pixel see the new value in every stage, and every earlier pixel sees the old one.

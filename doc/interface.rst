@@ -376,7 +376,7 @@ Hue vectors exist for i from 0 to ``HUE_VECTORS`` - 1 (6 in this build). Registe
 Commit
 ~~~~~~
 
-A ``COMMIT`` arms the swap. The next pixel accepted with ``s_axis_tuser`` set carries the swap down the pipeline, and each unit changes to its new active set exactly at that pixel, so every pixel of the old frame uses the old set and every pixel of the new frame the new one. The commit is pending from the ``COMMIT`` until the swap has left the last unit with coefficients (qualify), 37 clocks after the start-of-frame pixel is accepted. While it is pending, a shadow write is refused with ``PENDING``. ``READ``, table writes and ``BLANK_CLOCKS`` writes are allowed. A second ``COMMIT`` while one is pending is accepted and changes nothing. A ``CANCEL`` withdraws an armed commit that has not started; after the start-of-frame pixel has been accepted it is refused with ``PENDING`` and the swap completes. A ``CANCEL`` with nothing pending is accepted and changes nothing. Bit 0 of ``STATUS`` shows a pending commit.
+A ``COMMIT`` arms the swap. The next pixel accepted with ``s_axis_tuser`` set carries the swap down the pipeline, and each unit changes to its new active set exactly at that pixel, so every pixel of the old frame uses the old set and every pixel of the new frame the new one. The commit is pending from the ``COMMIT`` until the swap has left the last unit with coefficients (qualify), 37 clocks after the start-of-frame pixel is accepted. While it is pending, a write to any address below 0x1000 other than ``STATUS`` and ``BLANK_CLOCKS`` is refused with ``PENDING``, whether or not a register answers there, because ``icc_config`` refuses it before any unit decodes it. A write to ``STATUS`` answers ``ADDRESS`` at any time. ``READ``, table writes and ``BLANK_CLOCKS`` writes are allowed. A second ``COMMIT`` while one is pending is accepted and changes nothing. A ``COMMIT`` or ``CANCEL`` executed in the clock in which a start-of-frame pixel is accepted acts as if it came after that pixel. A ``CANCEL`` withdraws an armed commit that has not started; after the start-of-frame pixel has been accepted it is refused with ``PENDING`` and the swap completes. A ``CANCEL`` with nothing pending is accepted and changes nothing. Bit 0 of ``STATUS`` shows a pending commit.
 
 Tables and blanking
 ~~~~~~~~~~~~~~~~~~~

@@ -77,7 +77,7 @@ The rules below hold in every unit.
 * No unit produces an infinity or a NaN. A binary16 operand from a table or a coefficient register whose exponent field is all ones is read as the largest finite value of its sign (0x7bff or 0xfbff), whatever its fraction.
 * A result that is exactly zero, or that rounds to zero, is +0 (0x0000). A -0 operand is read as zero.
 
-Rounding a real value v to binary16 follows "Low-precision conversions in C", 15.7, with saturation in place of overflow to infinity. With e = floor(log2 abs(v)), limited below to -14, the quantum is 2^(e-10). The value is divided by the quantum and rounded to an integer n by RNE. A carry that makes n equal to 2^11 moves into the exponent. A result above 65504 becomes 65504 with the sign of v. A zero n gives +0.
+Rounding a real value v to binary16 follows "Low-precision conversions in C", 15.7, with saturation in place of overflow to infinity. A zero v gives +0. Otherwise, with e = floor(log2 abs(v)), limited below to -14, the quantum is 2^(e-10). The magnitude abs(v) is divided by the quantum and rounded to an integer n by RNE, and the result takes the sign of v. A carry that makes n equal to 2^11 moves into the exponent, so n becomes 2^10 and e grows by 1. A rounded magnitude above 65504 becomes 65504 with the sign of v. A zero n gives +0.
 
 For an integer a and a shift k of at least 1, ``rne(a, k)`` is a / 2^k rounded to the nearest integer, ties to even. In two's complement it is q = a >> k (arithmetic, toward minus infinity) and r = a - q * 2^k, with q incremented when r > 2^(k-1), or when r = 2^(k-1) and q is odd. Every fixed-point unit below rounds with ``rne``.
 
@@ -125,7 +125,7 @@ The binary16 input x = {sign, exponent[4:0], fraction[9:0]} gives the SRAM addre
 Grade
 ~~~~~
 
-With 16-bit codes v[c], slopes k[c] and the saturation a (unsigned, 10 fraction bits) and offsets o[c] (signed 12-bit, in units of 16 codes):
+The inputs are the 16-bit codes v[c]. The slopes k[c] and the saturation a are unsigned 12-bit values with 10 fraction bits, and the offsets o[c] are signed 12-bit values in units of 16 codes:
 
     u[c] = clamp(rne(v[c] * k[c], 10) + 16 * o[c], 0, 65535)
     Y    = rne(1076 * u[0] + 2777 * u[1] + 243 * u[2], 12)
@@ -196,6 +196,8 @@ For vector i with center C[i] (11 bits), width W[i] (8 bits), softness S[i] (8 b
     acc[c] = sum over i of key[i] * O[i][c]
     z[c]   = clamp(w[c] + rne(acc[c], 2), 0, 65535)
 
+A center from 1536 to 2047 acts as the center 1536 below it.
+
 Re-encode
 ~~~~~~~~~
 
@@ -207,3 +209,68 @@ Coefficient swap
 ----------------
 
 Every unit keeps each coefficient in a shadow register and an active register. The swap bit travels with the start-of-frame pixel that follows a commit. A coefficient that a unit uses in its stage k is copied from shadow to active when the swap bit enters stage k, so the pixel with the swap bit and every later pixel see the new value in every stage, and every earlier pixel sees the old one.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 22 18 18
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, setup
+     - Uncertainty, hold
+   * - ``pix_clk``
+     - port, middle of the west edge
+     - 841.75 ps (``func``), 10 ns (``shift``)
+     - 25 ps
+     - 10 ps
+   * - ``ring_clk``
+     - port, north edge
+     - 10 ns
+     - 300 ps
+     - 10 ps
+   * - ``ring_clk_out``
+     - generated from ``ring_clk`` on its port, divide by 1
+     - 10 ns
+     - 300 ps
+     - 10 ps
+
+The two input clocks are asynchronous. Every path between them is a handshake crossing (below) and is bounded in the constraints by one pixel period, with no hold check.
+
+Each domain has an active-low reset pin, synchronized by two flip-flops in its own domain (``icc_sync``). Registers reset synchronously, because no ASAP7 scan flip-flop has an asynchronous reset, and only control state is reset. The minimum length of each reset, what it clears and how the other domain sees it are given in the interface document (Resets). The pixel domain's synchronized reset is synchronized again into the ring domain, so that the ring node refuses work while the pixel domain is in reset.
+
+The block has two modes. In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift``, both are 1 and both clocks run at 100 MHz. ``test_mode`` forces every clock gate open.
+
+Clock domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - request
+     - ring to pixel
+     - two-flop synchronizer
+   * - request operation, address and data
+     - ring to pixel
+     - held while the request is high
+   * - acknowledge
+     - pixel to ring
+     - two-flop synchronizer
+   * - result and result data
+     - pixel to ring
+     - held while the acknowledge is high
+   * - pixel reset state
+     - pixel to ring
+     - two-flop synchronizer
+   * - ``pix_rst_n``, ``ring_rst_n``
+     - pin to own domain
+     - two-flop reset synchronizer
+
+The pixel side takes the request fields at least two pixel clocks after the request's first synchronizer stage samples it, and the ring node takes the result at least two ring clocks after the acknowledge is sampled. The fields have settled by then as long as each bus path is shorter than one pixel period, which the constraints bound.

@@ -1,0 +1,510 @@
+module icc_grade (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+
+  input  logic        in_valid,
+  input  logic        in_sof,
+  input  logic        in_eol,
+  input  logic        in_swap,
+  input  logic [47:0] in_data,
+
+  output logic        out_valid,
+  output logic        out_sof,
+  output logic        out_eol,
+  output logic        out_swap,
+  output logic [47:0] out_data,
+
+  input  logic        cfg_valid,
+  input  logic [1:0]  cfg_op,
+  input  logic [15:0] cfg_address,
+  input  logic [31:0] cfg_data,
+  output logic        rsp_valid,
+  output logic [1:0]  rsp_result,
+  output logic [31:0] rsp_data
+);
+
+  localparam int PRODUCT_WIDTH = 30;
+  localparam int LUMA_WIDTH    = 28;
+
+  // stage markers
+  logic [5:1] valid;
+  logic [5:1] sof;
+  logic [5:1] eol;
+  logic [5:1] swap;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+      sof   <= '0;
+      eol   <= '0;
+      swap  <= '0;
+    end else begin
+      valid <= {valid[4:1], in_valid};
+      sof   <= {sof[4:1], in_sof};
+      eol   <= {eol[4:1], in_eol};
+      swap  <= {swap[4:1], in_swap};
+    end
+  end
+
+  assign out_valid = valid[5];
+  assign out_sof   = sof[5];
+  assign out_eol   = eol[5];
+  assign out_swap  = swap[5];
+
+  logic [5:1] stage_enable;
+  logic [5:1] stage_clk;
+
+  assign stage_enable = {valid[4:1], in_valid};
+
+  for (genvar s = 1; s <= 5; s++) begin : g_stage_gate
+    icc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage_enable[s]),
+      .test_mode (test_mode),
+      .gated_clk (stage_clk[s])
+    );
+  end
+
+  // configuration request
+  logic        config_valid;
+  logic [1:0]  config_op;
+  logic [15:0] config_address;
+  logic [11:0] config_data;
+  logic        config_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      config_valid <= 1'b0;
+    end else begin
+      config_valid <= cfg_valid;
+    end
+  end
+
+  icc_clock_gate u_config_gate (
+    .clk       (clk),
+    .enable    (cfg_valid),
+    .test_mode (test_mode),
+    .gated_clk (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
+    config_op      <= cfg_op;
+    config_address <= cfg_address;
+    config_data    <= cfg_data[11:0];
+  end
+
+  // address decode
+  logic [2:0] slope_hit;
+  logic [2:0] offset_hit;
+  logic       saturation_hit;
+  logic       hit;
+  logic       write;
+
+  for (genvar c = 0; c < 3; c++) begin : g_decode
+    assign slope_hit[c]  = config_address == icc_pkg::ADDR_GRADE_SLOPE + 16'(c);
+    assign offset_hit[c] = config_address == icc_pkg::ADDR_GRADE_OFFSET + 16'(c);
+  end
+
+  assign saturation_hit = config_address == icc_pkg::ADDR_GRADE_SATURATION;
+  assign hit            = config_valid & (|slope_hit | |offset_hit | saturation_hit);
+  assign write          = hit & (config_op == icc_pkg::OP_WRITE);
+
+  // shadow registers
+  logic [2:0][11:0] slope_shadow;
+  logic [2:0][11:0] offset_shadow;
+  logic [11:0]      saturation_shadow;
+  logic             saturation_shadow_clk;
+
+  for (genvar c = 0; c < 3; c++) begin : g_shadow
+    logic slope_clk;
+    logic offset_clk;
+
+    icc_clock_gate u_slope_gate (
+      .clk       (clk),
+      .enable    (rst | (write & slope_hit[c])),
+      .test_mode (test_mode),
+      .gated_clk (slope_clk)
+    );
+
+    icc_clock_gate u_offset_gate (
+      .clk       (clk),
+      .enable    (rst | (write & offset_hit[c])),
+      .test_mode (test_mode),
+      .gated_clk (offset_clk)
+    );
+
+    logic [11:0] slope;
+    logic [11:0] offset;
+
+    always_ff @(posedge slope_clk) begin
+      slope <= rst ? icc_pkg::FIXED_ONE : config_data;
+    end
+
+    always_ff @(posedge offset_clk) begin
+      offset <= rst ? 12'd0 : config_data;
+    end
+
+    assign slope_shadow[c]  = slope;
+    assign offset_shadow[c] = offset;
+  end
+
+  icc_clock_gate u_saturation_gate (
+    .clk       (clk),
+    .enable    (rst | (write & saturation_hit)),
+    .test_mode (test_mode),
+    .gated_clk (saturation_shadow_clk)
+  );
+
+  always_ff @(posedge saturation_shadow_clk) begin
+    saturation_shadow <= rst ? icc_pkg::FIXED_ONE : config_data;
+  end
+
+  // response
+  logic [11:0] read_value;
+
+  always_comb begin
+    read_value = saturation_shadow;
+    for (int c = 0; c < 3; c++) begin
+      if (slope_hit[c]) begin
+        read_value = slope_shadow[c];
+      end
+      if (offset_hit[c]) begin
+        read_value = offset_shadow[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+      rsp_data  <= '0;
+    end else begin
+      rsp_valid <= hit;
+      rsp_data  <= (hit && config_op == icc_pkg::OP_READ) ? {20'd0, read_value} : '0;
+    end
+  end
+
+  assign rsp_result = icc_pkg::RESULT_OK;
+
+  // active registers
+  // slope and offset are used on the input pixel itself, so the pixel that carries
+  // the swap takes the shadow value directly while the active copy loads
+  logic             input_swap;
+  logic             input_swap_clk;
+  logic [2:0][11:0] slope_active;
+  logic [2:0][11:0] offset_active;
+
+  assign input_swap = in_valid & in_swap;
+
+  icc_clock_gate u_input_swap_gate (
+    .clk       (clk),
+    .enable    (rst | input_swap),
+    .test_mode (test_mode),
+    .gated_clk (input_swap_clk)
+  );
+
+  always_ff @(posedge input_swap_clk) begin
+    for (int c = 0; c < 3; c++) begin
+      slope_active[c]  <= rst ? icc_pkg::FIXED_ONE : slope_shadow[c];
+      offset_active[c] <= rst ? 12'd0 : offset_shadow[c];
+    end
+  end
+
+  // the luma stage multiplies by the saturation a, the next one by b = 1024 - a,
+  // so each holds its own active copy; the luma stage also holds the negative
+  // digits of b because their correction is added there
+  logic signed [12:0] balance_next;
+  logic [6:0]         balance_negative_next;
+  logic               luma_swap_clk;
+  logic               mix_swap_clk;
+  logic [11:0]        saturation_active;
+  logic [6:0]         balance_negative;
+  logic signed [12:0] balance_active;
+
+  assign balance_next = 13'sd1024 - signed'({1'b0, saturation_shadow});
+
+  always_comb begin
+    logic [14:0] bits;
+
+    bits = {balance_next[12], balance_next, 1'b0};
+    for (int j = 0; j < 7; j++) begin
+      balance_negative_next[j] = bits[2 * j + 2] & ~(bits[2 * j + 1] & bits[2 * j]);
+    end
+  end
+
+  icc_clock_gate u_luma_swap_gate (
+    .clk       (clk),
+    .enable    (rst | (valid[1] & swap[1])),
+    .test_mode (test_mode),
+    .gated_clk (luma_swap_clk)
+  );
+
+  icc_clock_gate u_mix_swap_gate (
+    .clk       (clk),
+    .enable    (rst | (valid[2] & swap[2])),
+    .test_mode (test_mode),
+    .gated_clk (mix_swap_clk)
+  );
+
+  always_ff @(posedge luma_swap_clk) begin
+    saturation_active <= rst ? icc_pkg::FIXED_ONE : saturation_shadow;
+    balance_negative  <= rst ? 7'd0 : balance_negative_next;
+  end
+
+  always_ff @(posedge mix_swap_clk) begin
+    balance_active <= rst ? 13'sd0 : balance_next;
+  end
+
+  // stage 1: slope and offset partial products
+  logic [2:0][11:0]                  slope;
+  logic [2:0][11:0]                  offset;
+  logic [2:0][1:0][PRODUCT_WIDTH-1:0] scaled;
+  logic [2:0][1:0][PRODUCT_WIDTH-1:0] scaled_next;
+
+  for (genvar c = 0; c < 3; c++) begin : g_scale
+    logic [15:0]                      value;
+    logic [12:0][PRODUCT_WIDTH-1:0]   rows;
+
+    assign slope[c]  = input_swap ? slope_shadow[c] : slope_active[c];
+    assign offset[c] = input_swap ? offset_shadow[c] : offset_active[c];
+    assign value     = in_data[16 * c +: 16];
+
+    // the offset in units of 16 codes sits at bit 14, above the rounding half
+    always_comb begin
+      for (int j = 0; j < 12; j++) begin
+        rows[j] = slope[c][j] ? PRODUCT_WIDTH'(value) << j : '0;
+      end
+      rows[12] = (PRODUCT_WIDTH'(signed'(offset[c])) << 14) | PRODUCT_WIDTH'(512);
+    end
+
+    icc_grade_compressor #(
+      .ROWS  (13),
+      .WIDTH (PRODUCT_WIDTH)
+    ) u_compressor (
+      .rows    (rows),
+      .reduced (scaled_next[c])
+    );
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
+    scaled <= scaled_next;
+  end
+
+  // stage 2: rounding, offset and clamp
+  logic [2:0][15:0] graded;
+  logic [2:0][15:0] graded_next;
+
+  for (genvar c = 0; c < 3; c++) begin : g_clamp
+    logic [PRODUCT_WIDTH-1:0] total;
+    logic                     tie;
+    logic signed [19:0]       rounded;
+
+    assign total   = scaled[c][0] + scaled[c][1];
+    assign tie     = total[9:0] == 10'd0;
+    assign rounded = {total[29:11], total[10] & ~tie};
+
+    always_comb begin
+      if (rounded < 0) begin
+        graded_next[c] = 16'd0;
+      end else if (rounded > 20'sd65535) begin
+        graded_next[c] = 16'hffff;
+      end else begin
+        graded_next[c] = rounded[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[2]) begin
+    graded <= graded_next;
+  end
+
+  // stage 3: luma and saturation products
+  logic [1:0][LUMA_WIDTH-1:0]         luma;
+  logic [1:0][LUMA_WIDTH-1:0]         luma_next;
+  logic [2:0][1:0][PRODUCT_WIDTH-1:0] saturated;
+  logic [2:0][1:0][PRODUCT_WIDTH-1:0] saturated_next;
+  logic [17:0][LUMA_WIDTH-1:0]        luma_rows;
+
+  // 1076, 2777 and 243 bit by bit, plus the rounding half of bit 12
+  always_comb begin
+    luma_rows[0]  = LUMA_WIDTH'(graded[0]) << 2;
+    luma_rows[1]  = LUMA_WIDTH'(graded[0]) << 4;
+    luma_rows[2]  = LUMA_WIDTH'(graded[0]) << 5;
+    luma_rows[3]  = LUMA_WIDTH'(graded[0]) << 10;
+    luma_rows[4]  = LUMA_WIDTH'(graded[1]);
+    luma_rows[5]  = LUMA_WIDTH'(graded[1]) << 3;
+    luma_rows[6]  = LUMA_WIDTH'(graded[1]) << 4;
+    luma_rows[7]  = LUMA_WIDTH'(graded[1]) << 6;
+    luma_rows[8]  = LUMA_WIDTH'(graded[1]) << 7;
+    luma_rows[9]  = LUMA_WIDTH'(graded[1]) << 9;
+    luma_rows[10] = LUMA_WIDTH'(graded[1]) << 11;
+    luma_rows[11] = LUMA_WIDTH'(graded[2]);
+    luma_rows[12] = LUMA_WIDTH'(graded[2]) << 1;
+    luma_rows[13] = LUMA_WIDTH'(graded[2]) << 4;
+    luma_rows[14] = LUMA_WIDTH'(graded[2]) << 5;
+    luma_rows[15] = LUMA_WIDTH'(graded[2]) << 6;
+    luma_rows[16] = LUMA_WIDTH'(graded[2]) << 7;
+    luma_rows[17] = LUMA_WIDTH'(2048);
+  end
+
+  icc_grade_compressor #(
+    .ROWS  (18),
+    .WIDTH (LUMA_WIDTH)
+  ) u_luma_compressor (
+    .rows    (luma_rows),
+    .reduced (luma_next)
+  );
+
+  // a * u plus the rounding half and the corrections of the negative digits of b
+  logic [PRODUCT_WIDTH-1:0] correction;
+
+  always_comb begin
+    correction = PRODUCT_WIDTH'(512);
+    for (int j = 0; j < 7; j++) begin
+      correction = correction + (PRODUCT_WIDTH'(balance_negative[j]) << (2 * j + 1));
+    end
+  end
+
+  for (genvar c = 0; c < 3; c++) begin : g_saturate
+    logic [12:0][PRODUCT_WIDTH-1:0] rows;
+
+    always_comb begin
+      for (int j = 0; j < 12; j++) begin
+        rows[j] = saturation_active[j] ? PRODUCT_WIDTH'(graded[c]) << j : '0;
+      end
+      rows[12] = correction;
+    end
+
+    icc_grade_compressor #(
+      .ROWS  (13),
+      .WIDTH (PRODUCT_WIDTH)
+    ) u_compressor (
+      .rows    (rows),
+      .reduced (saturated_next[c])
+    );
+  end
+
+  always_ff @(posedge stage_clk[3]) begin
+    luma      <= luma_next;
+    saturated <= saturated_next;
+  end
+
+  // stage 4: adds b * Y, with Y taken from the carry-save luma without a full add
+  logic [11:0] luma_low_sum;
+  logic [11:0] luma_low_carry;
+  logic [12:0] luma_low;
+  logic        luma_carry;
+  logic        luma_tie;
+  logic        luma_odd;
+  logic        luma_round_down;
+  logic        luma_up;
+  logic        luma_down;
+  logic        luma_lsb_next;
+  logic        luma_lsb;
+
+  assign luma_low_sum    = luma[0][11:0];
+  assign luma_low_carry  = luma[1][11:0];
+  assign luma_low        = {1'b0, luma_low_sum} + {1'b0, luma_low_carry};
+  assign luma_carry      = luma_low[12];
+  assign luma_tie        = luma_low[11:0] == 12'd0;
+  assign luma_odd        = luma[0][12] ^ luma[1][12] ^ luma_carry;
+  assign luma_round_down = luma_tie & luma_odd;
+  assign luma_up         = luma_carry & ~luma_round_down;
+  assign luma_down       = ~luma_carry & luma_round_down;
+  assign luma_lsb_next   = luma_odd & ~luma_tie;
+
+  logic [13:0][PRODUCT_WIDTH-1:0]     balance_rows;
+  logic [PRODUCT_WIDTH-1:0]           balance_correction;
+  logic [2:0][1:0][PRODUCT_WIDTH-1:0] mixed;
+  logic [2:0][1:0][PRODUCT_WIDTH-1:0] mixed_next;
+
+  always_comb begin
+    logic [14:0] bits;
+    logic [16:0] multiple;
+
+    bits = {balance_active[12], balance_active, 1'b0};
+    for (int half = 0; half < 2; half++) begin
+      for (int j = 0; j < 7; j++) begin
+        if (bits[2 * j + 1] ^ bits[2 * j]) begin
+          multiple = {1'b0, luma[half][27:12]};
+        end else if (bits[2 * j + 2] != bits[2 * j + 1]) begin
+          multiple = {luma[half][27:12], 1'b0};
+        end else begin
+          multiple = '0;
+        end
+        if (bits[2 * j + 2] & ~(bits[2 * j + 1] & bits[2 * j])) begin
+          balance_rows[7 * half + j] = ~(PRODUCT_WIDTH'(multiple)) << (2 * j);
+        end else begin
+          balance_rows[7 * half + j] = PRODUCT_WIDTH'(multiple) << (2 * j);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (luma_up) begin
+      balance_correction = PRODUCT_WIDTH'(balance_active);
+    end else if (luma_down) begin
+      balance_correction = ~PRODUCT_WIDTH'(balance_active);
+    end else begin
+      balance_correction = '0;
+    end
+  end
+
+  // the correction row and the second a * u row go last so that they join the tree
+  // one level late; bit 0 of a carry row is always clear, so it carries the +1 of -b
+  for (genvar c = 0; c < 3; c++) begin : g_mix
+    logic [16:0][PRODUCT_WIDTH-1:0] rows;
+
+    always_comb begin
+      for (int j = 0; j < 14; j++) begin
+        rows[j] = balance_rows[j];
+      end
+      rows[14] = saturated[c][0];
+      rows[15] = saturated[c][1] | PRODUCT_WIDTH'(luma_down);
+      rows[16] = balance_correction;
+    end
+
+    icc_grade_compressor #(
+      .ROWS  (17),
+      .WIDTH (PRODUCT_WIDTH)
+    ) u_compressor (
+      .rows    (rows),
+      .reduced (mixed_next[c])
+    );
+  end
+
+  always_ff @(posedge stage_clk[4]) begin
+    mixed     <= mixed_next;
+    luma_lsb  <= luma_lsb_next;
+  end
+
+  // stage 5: rounding and clamp
+  logic [2:0][15:0] result_next;
+
+  for (genvar c = 0; c < 3; c++) begin : g_result
+    logic [PRODUCT_WIDTH-1:0] total;
+    logic                     round_down;
+    logic signed [19:0]       rounded;
+
+    assign total      = mixed[c][0] + mixed[c][1];
+    assign round_down = (total[9:0] == 10'd0) & (total[10] ^ luma_lsb);
+    assign rounded    = signed'(total[29:10]) - signed'(20'(round_down));
+
+    always_comb begin
+      if (rounded < 0) begin
+        result_next[c] = 16'd0;
+      end else if (rounded > 20'sd65535) begin
+        result_next[c] = 16'hffff;
+      end else begin
+        result_next[c] = rounded[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge stage_clk[5]) begin
+    out_data <= result_next;
+  end
+
+endmodule

@@ -27,8 +27,8 @@ Each pixel is three 12-bit codes, R, G and B. The units follow each other in the
    * - Linearize
      - ``icc_linearize``
      - 3
-     - 5
-     - SRAM, read register, then 3 clocks of interpolation and rounding
+     - 7
+     - SRAM, read register, decode and product, alignment, sum, normalization, rounding
    * - Exposure and balance
      - ``icc_gain``
      -
@@ -47,8 +47,8 @@ Each pixel is three 12-bit codes, R, G and B. The units follow each other in the
    * - Grade
      - ``icc_grade``
      -
-     - 5
-     - slope and offset (2), saturation about luma (3)
+     - 6
+     - slope and offset (2), luma (2), saturation about luma (2)
    * - Qualify
      - ``icc_qualify``
      -
@@ -60,7 +60,7 @@ Each pixel is three 12-bit codes, R, G and B. The units follow each other in the
      - 5
      - SRAM, read register, interpolation (2), output register
 
-The latency is 42 clocks from the edge that accepts a pixel to the edge at which the receiver samples it, against the limit of 56. The 14 clocks of margin are unused. A table stage's SRAM takes two of its clocks: the SRAM's own input register and the read register. The address register belongs to the unit before it, and a 2:1 multiplexer between that register and the SRAM pins lets the configuration bus reach the port in clocks with no valid pixel.
+The latency is 45 clocks from the edge that accepts a pixel to the edge at which the receiver samples it, against the limit of 56. The plan's budget was 42. Linearize took two more clocks and grade one more, because at synthesis their fixed-point sum and saturation tree missed the period (runs/synthesis-timing.rst). 11 clocks of margin remain. A table stage's SRAM takes two of its clocks: the SRAM's own input register and the read register. The address register belongs to the unit before it, and a 2:1 multiplexer between that register and the SRAM pins lets the configuration bus reach the port in clocks with no valid pixel.
 
 Each stage's data registers load only when a valid pixel enters them, and share one clock gate per stage. Valid, start-of-frame, end-of-line and swap bits run on the free clock and are reset.
 

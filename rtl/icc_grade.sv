@@ -28,10 +28,10 @@ module icc_grade (
   localparam int LUMA_WIDTH    = 28;
 
   // stage markers
-  logic [5:1] valid;
-  logic [5:1] sof;
-  logic [5:1] eol;
-  logic [5:1] swap;
+  logic [6:1] valid;
+  logic [6:1] sof;
+  logic [6:1] eol;
+  logic [6:1] swap;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -40,24 +40,24 @@ module icc_grade (
       eol   <= '0;
       swap  <= '0;
     end else begin
-      valid <= {valid[4:1], in_valid};
-      sof   <= {sof[4:1], in_sof};
-      eol   <= {eol[4:1], in_eol};
-      swap  <= {swap[4:1], in_swap};
+      valid <= {valid[5:1], in_valid};
+      sof   <= {sof[5:1], in_sof};
+      eol   <= {eol[5:1], in_eol};
+      swap  <= {swap[5:1], in_swap};
     end
   end
 
-  assign out_valid = valid[5];
-  assign out_sof   = sof[5];
-  assign out_eol   = eol[5];
-  assign out_swap  = swap[5];
+  assign out_valid = valid[6];
+  assign out_sof   = sof[6];
+  assign out_eol   = eol[6];
+  assign out_swap  = swap[6];
 
-  logic [5:1] stage_enable;
-  logic [5:1] stage_clk;
+  logic [6:1] stage_enable;
+  logic [6:1] stage_clk;
 
-  assign stage_enable = {valid[4:1], in_valid};
+  assign stage_enable = {valid[5:1], in_valid};
 
-  for (genvar s = 1; s <= 5; s++) begin : g_stage_gate
+  for (genvar s = 1; s <= 6; s++) begin : g_stage_gate
     icc_clock_gate u_gate (
       .clk       (clk),
       .enable    (stage_enable[s]),
@@ -211,49 +211,58 @@ module icc_grade (
     end
   end
 
-  // the luma stage multiplies by the saturation a, the next one by b = 1024 - a,
-  // so each holds its own active copy; the luma stage also holds the negative
-  // digits of b because their correction is added there
-  logic signed [12:0] balance_next;
-  logic [6:0]         balance_negative_next;
-  logic               luma_swap_clk;
-  logic               mix_swap_clk;
+  // the saturation a is used in stage 4 and the Booth digits of b = 1024 - a in
+  // stage 5, so each has its own active copy; the digits are decoded before they
+  // are stored, and the +1 of each negative digit joins the a * u rows in stage 4
+  logic signed [12:0] balance;
+  logic [14:0]        balance_bits;
+  logic [6:0]         digit_negative;
+  logic [6:0][3:0]    digit_select_next;
+  logic               saturation_swap_clk;
+  logic               balance_swap_clk;
   logic [11:0]        saturation_active;
   logic [6:0]         balance_negative;
-  logic signed [12:0] balance_active;
+  logic [6:0][3:0]    digit_select;
 
-  assign balance_next = 13'sd1024 - signed'({1'b0, saturation_shadow});
+  assign balance      = 13'sd1024 - signed'({1'b0, saturation_shadow});
+  assign balance_bits = {balance[12], balance, 1'b0};
 
+  // select order: +Y, +2Y, -Y, -2Y
   always_comb begin
-    logic [14:0] bits;
-
-    bits = {balance_next[12], balance_next, 1'b0};
     for (int j = 0; j < 7; j++) begin
-      balance_negative_next[j] = bits[2 * j + 2] & ~(bits[2 * j + 1] & bits[2 * j]);
+      logic one;
+      logic two;
+
+      one               = balance_bits[2 * j + 1] ^ balance_bits[2 * j];
+      two               = (balance_bits[2 * j + 2] ^ balance_bits[2 * j + 1]) & ~one;
+      digit_negative[j] = balance_bits[2 * j + 2] & ~(balance_bits[2 * j + 1] & balance_bits[2 * j]);
+      digit_select_next[j] = {two & digit_negative[j], one & digit_negative[j],
+                              two & ~digit_negative[j], one & ~digit_negative[j]};
     end
   end
 
-  icc_clock_gate u_luma_swap_gate (
-    .clk       (clk),
-    .enable    (rst | (valid[1] & swap[1])),
-    .test_mode (test_mode),
-    .gated_clk (luma_swap_clk)
-  );
-
-  icc_clock_gate u_mix_swap_gate (
+  icc_clock_gate u_saturation_swap_gate (
     .clk       (clk),
     .enable    (rst | (valid[2] & swap[2])),
     .test_mode (test_mode),
-    .gated_clk (mix_swap_clk)
+    .gated_clk (saturation_swap_clk)
   );
 
-  always_ff @(posedge luma_swap_clk) begin
+  icc_clock_gate u_balance_swap_gate (
+    .clk       (clk),
+    .enable    (rst | (valid[3] & swap[3])),
+    .test_mode (test_mode),
+    .gated_clk (balance_swap_clk)
+  );
+
+  // reset values are a = 1024 and b = 0
+  always_ff @(posedge saturation_swap_clk) begin
     saturation_active <= rst ? icc_pkg::FIXED_ONE : saturation_shadow;
-    balance_negative  <= rst ? 7'd0 : balance_negative_next;
+    balance_negative  <= rst ? 7'd0 : digit_negative;
   end
 
-  always_ff @(posedge mix_swap_clk) begin
-    balance_active <= rst ? 13'sd0 : balance_next;
+  always_ff @(posedge balance_swap_clk) begin
+    digit_select <= rst ? '0 : digit_select_next;
   end
 
   // stage 1: slope and offset partial products
@@ -298,16 +307,16 @@ module icc_grade (
   for (genvar c = 0; c < 3; c++) begin : g_clamp
     logic [PRODUCT_WIDTH-1:0] total;
     logic                     tie;
-    logic signed [19:0]       rounded;
+    logic [19:0]              rounded;
 
     assign total   = scaled[c][0] + scaled[c][1];
     assign tie     = total[9:0] == 10'd0;
     assign rounded = {total[29:11], total[10] & ~tie};
 
     always_comb begin
-      if (rounded < 0) begin
+      if (rounded[19]) begin
         graded_next[c] = 16'd0;
-      end else if (rounded > 20'sd65535) begin
+      end else if (rounded[18:16] != 3'd0) begin
         graded_next[c] = 16'hffff;
       end else begin
         graded_next[c] = rounded[15:0];
@@ -319,12 +328,11 @@ module icc_grade (
     graded <= graded_next;
   end
 
-  // stage 3: luma and saturation products
-  logic [1:0][LUMA_WIDTH-1:0]         luma;
-  logic [1:0][LUMA_WIDTH-1:0]         luma_next;
-  logic [2:0][1:0][PRODUCT_WIDTH-1:0] saturated;
-  logic [2:0][1:0][PRODUCT_WIDTH-1:0] saturated_next;
-  logic [17:0][LUMA_WIDTH-1:0]        luma_rows;
+  // stage 3: luma products
+  logic [1:0][LUMA_WIDTH-1:0]  luma;
+  logic [1:0][LUMA_WIDTH-1:0]  luma_next;
+  logic [17:0][LUMA_WIDTH-1:0] luma_rows;
+  logic [2:0][15:0]            graded_held;
 
   // 1076, 2777 and 243 bit by bit, plus the rounding half of bit 12
   always_comb begin
@@ -356,13 +364,29 @@ module icc_grade (
     .reduced (luma_next)
   );
 
-  // a * u plus the rounding half and the corrections of the negative digits of b
-  logic [PRODUCT_WIDTH-1:0] correction;
+  always_ff @(posedge stage_clk[3]) begin
+    luma        <= luma_next;
+    graded_held <= graded;
+  end
 
+  // stage 4: luma rounding and saturation products
+  logic [LUMA_WIDTH-1:0]              luma_total;
+  logic                               luma_tie;
+  logic [15:0]                        luma_code;
+  logic [15:0]                        luma_code_next;
+  logic [PRODUCT_WIDTH-1:0]           correction;
+  logic [2:0][1:0][PRODUCT_WIDTH-1:0] saturated;
+  logic [2:0][1:0][PRODUCT_WIDTH-1:0] saturated_next;
+
+  assign luma_total     = luma[0] + luma[1];
+  assign luma_tie       = luma_total[11:0] == 12'd0;
+  assign luma_code_next = {luma_total[27:13], luma_total[12] & ~luma_tie};
+
+  // a * u plus the rounding half and the +1 of each negative digit of b
   always_comb begin
     correction = PRODUCT_WIDTH'(512);
     for (int j = 0; j < 7; j++) begin
-      correction = correction + (PRODUCT_WIDTH'(balance_negative[j]) << (2 * j + 1));
+      correction = correction | (PRODUCT_WIDTH'(balance_negative[j]) << (2 * j));
     end
   end
 
@@ -371,7 +395,7 @@ module icc_grade (
 
     always_comb begin
       for (int j = 0; j < 12; j++) begin
-        rows[j] = saturation_active[j] ? PRODUCT_WIDTH'(graded[c]) << j : '0;
+        rows[j] = saturation_active[j] ? PRODUCT_WIDTH'(graded_held[c]) << j : '0;
       end
       rows[12] = correction;
     end
@@ -385,89 +409,46 @@ module icc_grade (
     );
   end
 
-  always_ff @(posedge stage_clk[3]) begin
-    luma      <= luma_next;
+  always_ff @(posedge stage_clk[4]) begin
+    luma_code <= luma_code_next;
     saturated <= saturated_next;
   end
 
-  // stage 4: adds b * Y, with Y taken from the carry-save luma without a full add
-  logic [11:0] luma_low_sum;
-  logic [11:0] luma_low_carry;
-  logic [12:0] luma_low;
-  logic        luma_carry;
-  logic        luma_tie;
-  logic        luma_odd;
-  logic        luma_round_down;
-  logic        luma_up;
-  logic        luma_down;
-  logic        luma_lsb_next;
-  logic        luma_lsb;
-
-  assign luma_low_sum    = luma[0][11:0];
-  assign luma_low_carry  = luma[1][11:0];
-  assign luma_low        = {1'b0, luma_low_sum} + {1'b0, luma_low_carry};
-  assign luma_carry      = luma_low[12];
-  assign luma_tie        = luma_low[11:0] == 12'd0;
-  assign luma_odd        = luma[0][12] ^ luma[1][12] ^ luma_carry;
-  assign luma_round_down = luma_tie & luma_odd;
-  assign luma_up         = luma_carry & ~luma_round_down;
-  assign luma_down       = ~luma_carry & luma_round_down;
-  assign luma_lsb_next   = luma_odd & ~luma_tie;
-
-  logic [13:0][PRODUCT_WIDTH-1:0]     balance_rows;
-  logic [PRODUCT_WIDTH-1:0]           balance_correction;
+  // stage 5: adds b * Y
+  logic [6:0][PRODUCT_WIDTH-1:0]      balance_rows;
   logic [2:0][1:0][PRODUCT_WIDTH-1:0] mixed;
   logic [2:0][1:0][PRODUCT_WIDTH-1:0] mixed_next;
+  logic                               luma_lsb;
 
   always_comb begin
-    logic [14:0] bits;
-    logic [16:0] multiple;
+    logic [PRODUCT_WIDTH-1:0] single;
+    logic [PRODUCT_WIDTH-1:0] double;
+    logic [PRODUCT_WIDTH-1:0] row;
 
-    bits = {balance_active[12], balance_active, 1'b0};
-    for (int half = 0; half < 2; half++) begin
-      for (int j = 0; j < 7; j++) begin
-        if (bits[2 * j + 1] ^ bits[2 * j]) begin
-          multiple = {1'b0, luma[half][27:12]};
-        end else if (bits[2 * j + 2] != bits[2 * j + 1]) begin
-          multiple = {luma[half][27:12], 1'b0};
-        end else begin
-          multiple = '0;
-        end
-        if (bits[2 * j + 2] & ~(bits[2 * j + 1] & bits[2 * j])) begin
-          balance_rows[7 * half + j] = ~(PRODUCT_WIDTH'(multiple)) << (2 * j);
-        end else begin
-          balance_rows[7 * half + j] = PRODUCT_WIDTH'(multiple) << (2 * j);
-        end
-      end
+    single = PRODUCT_WIDTH'(luma_code);
+    double = PRODUCT_WIDTH'(luma_code) << 1;
+    for (int j = 0; j < 7; j++) begin
+      row = ({PRODUCT_WIDTH{digit_select[j][0]}} & single) |
+            ({PRODUCT_WIDTH{digit_select[j][1]}} & double) |
+            ({PRODUCT_WIDTH{digit_select[j][2]}} & ~single) |
+            ({PRODUCT_WIDTH{digit_select[j][3]}} & ~double);
+      balance_rows[j] = row << (2 * j);
     end
   end
 
-  always_comb begin
-    if (luma_up) begin
-      balance_correction = PRODUCT_WIDTH'(balance_active);
-    end else if (luma_down) begin
-      balance_correction = ~PRODUCT_WIDTH'(balance_active);
-    end else begin
-      balance_correction = '0;
-    end
-  end
-
-  // the correction row and the second a * u row go last so that they join the tree
-  // one level late; bit 0 of a carry row is always clear, so it carries the +1 of -b
   for (genvar c = 0; c < 3; c++) begin : g_mix
-    logic [16:0][PRODUCT_WIDTH-1:0] rows;
+    logic [8:0][PRODUCT_WIDTH-1:0] rows;
 
     always_comb begin
-      for (int j = 0; j < 14; j++) begin
+      for (int j = 0; j < 7; j++) begin
         rows[j] = balance_rows[j];
       end
-      rows[14] = saturated[c][0];
-      rows[15] = saturated[c][1] | PRODUCT_WIDTH'(luma_down);
-      rows[16] = balance_correction;
+      rows[7] = saturated[c][0];
+      rows[8] = saturated[c][1];
     end
 
     icc_grade_compressor #(
-      .ROWS  (17),
+      .ROWS  (9),
       .WIDTH (PRODUCT_WIDTH)
     ) u_compressor (
       .rows    (rows),
@@ -475,27 +456,29 @@ module icc_grade (
     );
   end
 
-  always_ff @(posedge stage_clk[4]) begin
-    mixed     <= mixed_next;
-    luma_lsb  <= luma_lsb_next;
+  always_ff @(posedge stage_clk[5]) begin
+    mixed    <= mixed_next;
+    luma_lsb <= luma_code[0];
   end
 
-  // stage 5: rounding and clamp
+  // stage 6: rounding and clamp
+  // the sum holds Y * 1024 + a * (u - Y) plus the half, so a tie rounds down
+  // when the quotient differs in parity from Y
   logic [2:0][15:0] result_next;
 
   for (genvar c = 0; c < 3; c++) begin : g_result
     logic [PRODUCT_WIDTH-1:0] total;
     logic                     round_down;
-    logic signed [19:0]       rounded;
+    logic [19:0]              rounded;
 
     assign total      = mixed[c][0] + mixed[c][1];
     assign round_down = (total[9:0] == 10'd0) & (total[10] ^ luma_lsb);
-    assign rounded    = signed'(total[29:10]) - signed'(20'(round_down));
+    assign rounded    = total[29:10] - 20'(round_down);
 
     always_comb begin
-      if (rounded < 0) begin
+      if (rounded[19]) begin
         result_next[c] = 16'd0;
-      end else if (rounded > 20'sd65535) begin
+      end else if (rounded[18:16] != 3'd0) begin
         result_next[c] = 16'hffff;
       end else begin
         result_next[c] = rounded[15:0];
@@ -503,7 +486,7 @@ module icc_grade (
     end
   end
 
-  always_ff @(posedge stage_clk[5]) begin
+  always_ff @(posedge stage_clk[6]) begin
     out_data <= result_next;
   end
 

@@ -1,8 +1,10 @@
 module icc_hue_key (
   input  logic [1:0]  stage_clk,
-  input  logic [10:0] hue,
+  input  logic [2:0]  hue_sector,
+  input  logic [7:0]  hue_fraction,
   input  logic        grey,
-  input  logic [10:0] center,
+  input  logic [2:0]  center_sector,
+  input  logic [7:0]  center_fraction,
   input  logic [7:0]  width,
   input  logic [7:0]  softness,
   input  logic [9:0]  softness_triple,
@@ -10,38 +12,29 @@ module icc_hue_key (
 );
 
   // circular distance
-  // The distance never exceeds 768, so it is formed modulo 1024, where 1536 - d
-  // and d - 1536 are d + 512 and -d + 512, a flip of bit 9.
-  logic [11:0] ahead;
-  logic [11:0] behind;
-  logic        past_center;
-  logic [9:0]  distance_next;
-  logic [9:0]  distance;
+  // Only a distance below 256 can give a key. Hue and center are split into a
+  // sector and a fraction, and the center is already reduced below 1536. The
+  // distance is the fraction difference ahead of or behind the center, taken
+  // when the sectors differ by exactly the borrow of that difference, modulo 6.
+  logic [8:0] ahead;
+  logic [8:0] behind;
+  logic [2:0] center_up;
+  logic [2:0] center_down;
+  logic       ahead_match;
+  logic       behind_match;
+  logic [7:0] distance;
+  logic       near;
 
-  assign ahead         = {1'b0, hue} - {1'b0, center};
-  assign behind        = {1'b0, center} - {1'b0, hue};
-  assign past_center = ~ahead[11];
-
-  always_comb begin
-    if (past_center) begin
-      if (ahead <= 12'd768) begin
-        distance_next = ahead[9:0];
-      end else begin
-        distance_next = {~behind[9], behind[8:0]};
-      end
-    end else begin
-      if (behind <= 12'd768) begin
-        distance_next = behind[9:0];
-      end else if (behind <= 12'd1536) begin
-        distance_next = {~ahead[9], ahead[8:0]};
-      end else begin
-        distance_next = {~behind[9], behind[8:0]};
-      end
-    end
-  end
+  assign ahead        = {1'b0, hue_fraction} - {1'b0, center_fraction};
+  assign behind       = {1'b0, center_fraction} - {1'b0, hue_fraction};
+  assign center_up    = center_sector == 3'd5 ? 3'd0 : center_sector + 3'd1;
+  assign center_down  = center_sector == 3'd0 ? 3'd5 : center_sector - 3'd1;
+  assign ahead_match  = hue_sector == (ahead[8] ? center_up : center_sector);
+  assign behind_match = hue_sector == (behind[8] ? center_down : center_sector);
 
   always_ff @(posedge stage_clk[0]) begin
-    distance <= distance_next;
+    distance <= ahead_match ? ahead[7:0] : behind[7:0];
+    near     <= ahead_match | behind_match;
   end
 
   // fall with distance
@@ -49,8 +42,8 @@ module icc_hue_key (
   logic [3:0][15:0] rows;
   logic [1:0][15:0] reduced;
   logic [15:0]      fall;
-  logic             in_range;
-  logic             saturated;
+  logic [7:0]       fall_code;
+  logic             keep;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
@@ -71,12 +64,15 @@ module icc_hue_key (
     .reduced (reduced)
   );
 
-  assign fall      = reduced[0] + reduced[1];
-  assign saturated = fall >= 16'd1020;
-  assign in_range    = ~grey & (distance[9:8] == 2'd0) & (distance[7:0] < width);
+  assign fall = reduced[0] + reduced[1];
 
+  // a fall of 1020 or more gives key 0, which ~fall[9:2] already does from 1020 to 1023
   always_ff @(posedge stage_clk[1]) begin
-    key <= (in_range & ~saturated) ? ~fall[9:2] : 8'd0;
+    fall_code <= fall[9:2];
+    keep      <= near & ~grey & (distance < width) & (fall[15:10] == 6'd0);
   end
+
+  // the key is formed in the next stage, ahead of the offset products
+  assign key = keep ? ~fall_code : 8'd0;
 
 endmodule

@@ -154,7 +154,8 @@ module icc_qualify #(
   logic [HUE_VECTORS-1:0][7:0]      width_shadow;
   logic [HUE_VECTORS-1:0][7:0]      softness_shadow;
   logic [HUE_VECTORS-1:0][23:0]     offset_shadow;
-  logic [HUE_VECTORS-1:0][10:0]     center_active;
+  logic [HUE_VECTORS-1:0][2:0]      center_sector;
+  logic [HUE_VECTORS-1:0][7:0]      center_fraction;
   logic [HUE_VECTORS-1:0][7:0]      width_active;
   logic [HUE_VECTORS-1:0][7:0]      softness_active;
   logic [HUE_VECTORS-1:0][9:0]      triple_active;
@@ -201,9 +202,11 @@ module icc_qualify #(
     assign softness_shadow[i] = softness;
     assign offset_shadow[i]   = offset;
 
+    // a center from 1536 up is stored as the one 1536 below it, so the sector is below 6;
     // three times the softness is kept with it, so the key stage needs no adder for it
     always_ff @(posedge center_swap_clk) begin
-      center_active[i] <= rst ? 11'd0 : center_shadow[i];
+      center_sector[i]   <= rst ? 3'd0 : (center_shadow[i][10:9] == 2'b11 ? {2'b00, center_shadow[i][8]} : center_shadow[i][10:8]);
+      center_fraction[i] <= rst ? 8'd0 : center_shadow[i][7:0];
     end
 
     always_ff @(posedge shape_swap_clk) begin
@@ -369,18 +372,20 @@ module icc_qualify #(
 
   // stages 6 and 7: keys
   logic [2:0]                   sector;
-  logic [10:0]                  hue;
+  logic [7:0]                   hue_fraction;
   logic [HUE_VECTORS-1:0][7:0]  key;
 
-  assign sector = g_sector[5].value;
-  assign hue    = {sector, fraction ^ {8{sector[0]}}};
+  assign sector       = g_sector[5].value;
+  assign hue_fraction = fraction ^ {8{sector[0]}};
 
   for (genvar i = 0; i < HUE_VECTORS; i++) begin : g_key
     icc_hue_key u_key (
       .stage_clk       (stage_clk[7:6]),
-      .hue             (hue),
+      .hue_sector      (sector),
+      .hue_fraction    (hue_fraction),
       .grey            (g_grey[6].value),
-      .center          (center_active[i]),
+      .center_sector   (center_sector[i]),
+      .center_fraction (center_fraction[i]),
       .width           (width_active[i]),
       .softness        (softness_active[i]),
       .softness_triple (triple_active[i]),
@@ -390,15 +395,17 @@ module icc_qualify #(
 
   // stages 8 to 10: offsets
   // Each key times a signed offset is eight unsigned rows, with the sign bit of the
-  // offset inverted in place; the constant row takes back 2^15 - 2^7 per vector and
-  // adds the rounding half. The code enters at bit 2, so the tie of the rounding is
-  // settled from its lowest bit after the final add.
+  // offset inverted in place, and the constant row takes back 2^15 - 2^7 per vector.
+  // The rounding adds 1 plus bit 2 of the offset sum, which rounds ties to even with
+  // no decrement after the final add. That bit is the sum modulo 8 of the products
+  // of the low three bits, and it enters bit 0 of the carry row, which is always clear.
   logic [2:0][HALF_ROWS-1:0][SUM_WIDTH-1:0] partial;
   logic [2:0][HALF_ROWS-1:0][SUM_WIDTH-1:0] partial_next;
   logic [2:0][1:0][SUM_WIDTH-1:0]           reduced;
   logic [2:0][1:0][SUM_WIDTH-1:0]           reduced_next;
-  logic [2:0]                               code_lsb_partial;
-  logic [2:0]                               code_lsb_reduced;
+  logic [2:0]                               parity_next;
+  logic [2:0]                               parity_partial;
+  logic [2:0]                               parity_reduced;
   logic [47:0]                              color;
   logic [2:0][15:0]                         result_next;
 
@@ -415,7 +422,7 @@ module icc_qualify #(
         end
       end
       rows[SUM_ROWS - 2] = SUM_WIDTH'(color[16 * c +: 16]) << 2;
-      rows[SUM_ROWS - 1] = SUM_WIDTH'(2 - 32640 * HUE_VECTORS);
+      rows[SUM_ROWS - 1] = SUM_WIDTH'(1 - 32640 * HUE_VECTORS);
     end
 
     icc_grade_compressor #(
@@ -435,35 +442,39 @@ module icc_qualify #(
       .reduced (reduced_next[c])
     );
 
-    logic [SUM_WIDTH-1:0] total;
-    logic                 round_down;
-    logic signed [17:0]   rounded;
+    always_comb begin
+      logic [2:0] sum;
 
-    assign total      = reduced[c][0] + reduced[c][1];
-    assign round_down = (total[1:0] == 2'd0) & (total[2] ^ code_lsb_reduced[c]);
-    assign rounded    = signed'(total[19:2]) - signed'(18'(round_down));
+      sum = '0;
+      for (int i = 0; i < HUE_VECTORS; i++) begin
+        sum = sum + key[i][2:0] * offset_active[i][c][2:0];
+      end
+      parity_next[c] = sum[2];
+    end
+
+    logic [SUM_WIDTH-1:0] total;
+
+    assign total = reduced[c][0] + {reduced[c][1][SUM_WIDTH-1:1], parity_reduced[c]};
 
     always_comb begin
-      if (rounded < 0) begin
+      if (total[19]) begin
         result_next[c] = 16'd0;
-      end else if (rounded > 18'sd65535) begin
+      end else if (total[18]) begin
         result_next[c] = 16'hffff;
       end else begin
-        result_next[c] = rounded[15:0];
+        result_next[c] = total[17:2];
       end
     end
   end
 
   always_ff @(posedge stage_clk[8]) begin
-    partial <= partial_next;
-    for (int c = 0; c < 3; c++) begin
-      code_lsb_partial[c] <= color[16 * c];
-    end
+    partial        <= partial_next;
+    parity_partial <= parity_next;
   end
 
   always_ff @(posedge stage_clk[9]) begin
-    reduced          <= reduced_next;
-    code_lsb_reduced <= code_lsb_partial;
+    reduced        <= reduced_next;
+    parity_reduced <= parity_partial;
   end
 
   always_ff @(posedge stage_clk[10]) begin

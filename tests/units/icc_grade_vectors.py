@@ -172,7 +172,7 @@ def rounding_ties(codes, active):
 
 def main():
     rng = random.Random(int(sys.argv[1]) if len(sys.argv) > 1 else 1)
-    unit = CoefficientUnit("icc_grade", 5, grade_registers(), grade_function)
+    unit = CoefficientUnit("icc_grade", 6, grade_registers(), grade_function)
     coverage = {"double": 0, "slope": 0, "luma": 0, "saturation": 0, "low": 0, "high": 0}
 
     def coefficient(rng):

@@ -114,7 +114,7 @@ Video
 
 Video follows AXI4-Stream without ``tready``. A pixel is transferred at every rising edge of ``pix_clk`` at which ``s_axis_tvalid`` is high. The block never stalls and has no backpressure. A frame starts with a pixel that has ``tuser`` set, and a line ends with a pixel that has ``tlast`` set. The block does not count lines or pixels, so any format, with any valid gaps, passes unchanged in timing.
 
-Each pixel leaves on ``m_axis`` exactly 45 clocks after it is accepted. A pixel sampled at rising edge *n* of ``pix_clk`` is driven on ``m_axis`` from just after edge *n* + 44, so a receiver samples it at edge *n* + 45. The latency is the same for every format, gap pattern, coefficient and table content. ``m_axis_tuser`` and ``m_axis_tlast`` leave with their pixel.
+Each pixel leaves on ``m_axis`` exactly 46 clocks after it is accepted. A pixel sampled at rising edge *n* of ``pix_clk`` is driven on ``m_axis`` from just after edge *n* + 45, so a receiver samples it at edge *n* + 46. The latency is the same for every format, gap pattern, coefficient and table content. ``m_axis_tuser`` and ``m_axis_tlast`` leave with their pixel.
 
 While ``m_axis_tvalid`` is low, ``m_axis_tdata`` holds the value of the last valid output pixel and ``m_axis_tuser`` and ``m_axis_tlast`` are low. Before the first output pixel after power-up, ``m_axis_tdata`` is undefined.
 
@@ -376,7 +376,7 @@ Hue vectors exist for i from 0 to ``HUE_VECTORS`` - 1 (6 in this build). Registe
 Commit
 ~~~~~~
 
-A ``COMMIT`` arms the swap. The next pixel accepted with ``s_axis_tuser`` set carries the swap down the pipeline, and each unit changes to its new active set exactly at that pixel, so every pixel of the old frame uses the old set and every pixel of the new frame the new one. The commit is pending from the ``COMMIT`` until the swap has left the last unit with coefficients (qualify), 40 clocks after the start-of-frame pixel is accepted. While it is pending, a write to any address below 0x1000 other than ``STATUS`` and ``BLANK_CLOCKS`` is refused with ``PENDING``, whether or not a register answers there, because ``icc_config`` refuses it before any unit decodes it. A write to ``STATUS`` answers ``ADDRESS`` at any time. ``READ``, table writes and ``BLANK_CLOCKS`` writes are allowed. A second ``COMMIT`` while one is pending is accepted and changes nothing. A ``COMMIT`` or ``CANCEL`` executed in the clock in which a start-of-frame pixel is accepted acts as if it came after that pixel. A ``CANCEL`` withdraws an armed commit that has not started; after the start-of-frame pixel has been accepted it is refused with ``PENDING`` and the swap completes. A ``CANCEL`` with nothing pending is accepted and changes nothing. Bit 0 of ``STATUS`` shows a pending commit.
+A ``COMMIT`` arms the swap. The next pixel accepted with ``s_axis_tuser`` set carries the swap down the pipeline, and each unit changes to its new active set exactly at that pixel, so every pixel of the old frame uses the old set and every pixel of the new frame the new one. The commit is pending from the ``COMMIT`` until the swap has left the last unit with coefficients (qualify), 41 clocks after the start-of-frame pixel is accepted. While it is pending, a write to any address below 0x1000 other than ``STATUS`` and ``BLANK_CLOCKS`` is refused with ``PENDING``, whether or not a register answers there, because ``icc_config`` refuses it before any unit decodes it. A write to ``STATUS`` answers ``ADDRESS`` at any time. ``READ``, table writes and ``BLANK_CLOCKS`` writes are allowed. A second ``COMMIT`` while one is pending is accepted and changes nothing. A ``COMMIT`` or ``CANCEL`` executed in the clock in which a start-of-frame pixel is accepted acts as if it came after that pixel. A ``CANCEL`` withdraws an armed commit that has not started; after the start-of-frame pixel has been accepted it is refused with ``PENDING`` and the swap completes. A ``CANCEL`` with nothing pending is accepted and changes nothing. Bit 0 of ``STATUS`` shows a pending commit.
 
 Tables and blanking
 ~~~~~~~~~~~~~~~~~~~

@@ -32,8 +32,8 @@ Each pixel is three 12-bit codes, R, G and B. The units follow each other in the
    * - Exposure and balance
      - ``icc_gain``
      -
-     - 2
-     - product, rounding
+     - 3
+     - partial products, product, rounding
    * - Matrix
      - ``icc_matrix``
      -
@@ -60,7 +60,7 @@ Each pixel is three 12-bit codes, R, G and B. The units follow each other in the
      - 5
      - SRAM, read register, interpolation (2), output register
 
-The latency is 45 clocks from the edge that accepts a pixel to the edge at which the receiver samples it, against the limit of 56. The plan's budget was 42. Linearize took two more clocks and grade one more, because at synthesis their fixed-point sum and saturation tree missed the period (runs/synthesis-timing.rst). 11 clocks of margin remain. A table stage's SRAM takes two of its clocks: the SRAM's own input register and the read register. The address register belongs to the unit before it, and a 2:1 multiplexer between that register and the SRAM pins lets the configuration bus reach the port in clocks with no valid pixel.
+The latency is 46 clocks from the edge that accepts a pixel to the edge at which the receiver samples it, against the limit of 56. The plan's budget was 42. Linearize took two more clocks, grade one and gain one, because their fixed-point sum, saturation tree and product missed the period at synthesis or placement (runs/synthesis-timing.rst). 10 clocks of margin remain. A table stage's SRAM takes two of its clocks: the SRAM's own input register and the read register. The address register belongs to the unit before it, and a 2:1 multiplexer between that register and the SRAM pins lets the configuration bus reach the port in clocks with no valid pixel.
 
 Each stage's data registers load only when a valid pixel enters them, and share one clock gate per stage. Valid, start-of-frame, end-of-line and swap bits run on the free clock and are reset.
 

@@ -38,8 +38,8 @@ TABLE_ENTRIES = 256
 STAGE_NAMES = ("linearize", "log encode", "re-encode")
 COMPONENT_NAMES = ("R", "G", "B")
 
-LATENCY_CLOCKS = 45
-SWAP_CLOCKS = 40
+LATENCY_CLOCKS = 46
+SWAP_CLOCKS = 41
 
 
 def clamp(value, low, high):

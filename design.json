@@ -85,7 +85,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/icc.sdc"
+      "constraints/icc_func.sdc"
     ]
   },
   "goal": {

@@ -8,13 +8,11 @@ gds = "build/flow/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/icc.sdc"]
-vars = { MODE = "func" }
+sdc = ["constraints/icc_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/icc.sdc"]
-vars = { MODE = "shift" }
+sdc = ["constraints/icc_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"

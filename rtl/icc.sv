@@ -1,5 +1,5 @@
 module icc #(
-  parameter int HUE_VECTORS = 6
+  parameter int HUE_VECTORS = 4
 ) (
   // video in
   input  logic        pix_clk,

@@ -38,7 +38,7 @@ module icc_tb;
   localparam logic [15:0] ADDR_GRADE_SATURATION = 16'h0038;
   localparam logic [15:0] ADDR_HUE = 16'h0040;
   localparam logic [15:0] ADDR_TABLE = 16'h1000;
-  localparam int HUE_VECTORS = 6;
+  localparam int HUE_VECTORS = 4;
 
   // case file records
   localparam logic [7:0] KIND_END = 8'h00;
@@ -803,7 +803,7 @@ module icc_tb;
     logic fresh;
     logic [7:0] status;
     logic [15:0] unmapped [12] = '{16'h0002, 16'h000f, 16'h0013, 16'h0029, 16'h0033, 16'h0037, 16'h0039,
-                                   16'h0058, 16'h005b, 16'h0100, 16'h0fff, 16'h1900};
+                                   16'h0050, 16'h005b, 16'h0100, 16'h0fff, 16'h1900};
     int mark;
 
     // reset values, before anything is written

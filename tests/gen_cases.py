@@ -13,6 +13,7 @@ import icc_model as icc  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 COMMAND = "python3 tests/gen_cases.py"
+HUE_VECTORS = 4
 
 # record kinds and pixel flags, as read by the testbench
 END, WRITE, PIXEL, COMMIT, CANCEL, MARK = range(6)
@@ -112,7 +113,7 @@ def coefficients(gains=(1.0, 1.0, 1.0), matrix=None, slopes=(0x400,) * 3, offset
         writes.append((icc.ADDR_GRADE_SLOPE + c, slopes[c]))
         writes.append((icc.ADDR_GRADE_OFFSET + c, offsets[c] & 0xfff))
     writes.append((icc.ADDR_GRADE_SATURATION, saturation))
-    for i in range(6):
+    for i in range(HUE_VECTORS):
         center, width, softness, offset = vectors[i] if i < len(vectors) else (0, 0, 0, (0, 0, 0))
         base = icc.ADDR_HUE + 4 * i
         writes += [(base, center), (base + 1, width), (base + 2, softness),
@@ -129,7 +130,7 @@ PRODUCTION = coefficients(
     offsets=(-3, 2, 5),
     saturation=0x4cd,
     vectors=[(120, 90, 10, (6, -2, -5)), (420, 120, 6, (-4, 8, -3)), (760, 100, 12, (-6, 3, 10)),
-             (1000, 80, 16, (3, -5, 12)), (1290, 110, 8, (10, -6, 4)), (1500, 60, 20, (-8, 4, 6))])
+             (1290, 110, 8, (10, -6, 4))])
 
 
 # pictures: every color sits in one 16-code bin per component, and the noise stays in it,
@@ -173,8 +174,8 @@ class Case:
     def __init__(self, name, alternate=False):
         self.name = name
         self.lines = []
-        self.model = icc.IccModel()
-        self.alternate = icc.IccModel() if alternate else None
+        self.model = icc.IccModel(hue_vectors=HUE_VECTORS)
+        self.alternate = icc.IccModel(hue_vectors=HUE_VECTORS) if alternate else None
         if alternate:
             self.alternate.tables = self.model.tables
         self.held = {}
@@ -554,7 +555,7 @@ def extremes_fixed(rng):
         for e in range(256):
             curve.set(6 + c, e, table_word(rng.randrange(0, 4096) * 16 + 8, rng.choice([0, 16, -16, 4096, -4096])))
     items = coefficients(slopes=(0x200, 0x600, 0x401), offsets=(1, -1, 0), saturation=0x600,
-                         vectors=[(h, 255, 1, (2, -2, 6)) for h in (0, 256, 512, 768, 1024, 1280)])
+                         vectors=[(h, 255, 1, (2, -2, 6)) for h in (0, 384, 768, 1152)])
     counts.append(play(case, items, pixels, curve))
     ties = {}
     for data in pixels:

@@ -7,6 +7,7 @@
     "rtl/icc_config.sv",
     "rtl/icc_fp16_round.sv",
     "rtl/icc_fp32_add.sv",
+    "rtl/icc_fp_coefficient_decode.sv",
     "rtl/icc_fp_multiply.sv",
     "rtl/icc_fp_product_tree.sv",
     "rtl/icc_fp_scale.sv",

@@ -42,13 +42,13 @@ reason = "result register, stable while the acknowledge is high"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops and chains are added after synthesis"
 
 [[allow]]
 what = "latch"
-names = ["*lockup*"]
+names = ["scan_lockup_*"]
 reason = "lockup latch at the end of each scan chain"
 
 # copies chained on one ring

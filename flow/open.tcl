@@ -1,0 +1,46 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set build_dir build/flow
+if {[info exists ::env(BUILD_DIR)]} {
+  set build_dir $::env(BUILD_DIR)
+}
+
+proc read_libraries {} {
+  global platform_dir vt_flavors sram_lib
+  source $platform_dir/liberty_suppressions.tcl
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
+        read_liberty $lib
+      }
+    }
+  }
+  read_liberty $sram_lib
+}
+
+proc open_design {name} {
+  global build_dir platform_dir dont_use_cells
+  read_libraries
+  read_db $build_dir/$name
+  set_dont_use $dont_use_cells
+  source $platform_dir/setRC.tcl
+
+  # The platform gives M8 and M9 no resistance, which stops the drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+proc read_constraints {mode} {
+  read_sdc constraints/icc_$mode.sdc
+}
+
+# The flow repairs with scan_en and test_mode free, so their fanout is buffered and shift paths get hold repair.
+proc read_flow_constraints {} {
+  read_constraints func
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc save_design {name} {
+  global build_dir
+  write_db $build_dir/$name
+}

@@ -1,0 +1,57 @@
+# libraries
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set vt_flavors {L SL}
+set sram_master fakeram7_256x32
+set sram_lef $platform_dir/lef/$sram_master.lef
+set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*}
+
+# floorplan
+set core_utilization 0.54
+set aspect_width 5
+set aspect_height 2
+set row_height 0.27
+set site_width 0.054
+
+# Steps of 2.16 um are whole rows and whole M4 tracks, so macros flush with either core edge keep their pins on track.
+set core_margin 2.16
+set outline_step 2.16
+
+# macros
+set macro_groups {u_linearize 0.10 u_log 0.50 u_reencode 0.85}
+set macro_channel 13.0
+set macro_halo 2.0
+set edge_clearance 14.0
+set tap_distance 25
+
+# pins
+set video_layer M4
+set column_layer M5
+set video_pin_pitch 6
+set column_pin_pitch 6
+set pin_length 0.3
+
+# power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_spacing 0.072
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
+set block_pin_width 1.6
+set block_pin_spacing 0.4
+set block_pin_pitch 10.8
+set block_pin_offset 2.0
+
+# placement
+set place_density 0.66
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set pixel_chains 7
+set ring_chain 7
+set chain_balance 0.10
+set lockup_master DLLx1_ASAP7_75t_L
+set port_buffer_master BUFx2_ASAP7_75t_L
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set chain_strip_height 5.4

@@ -93,3 +93,21 @@ ci-flow: $(BUILD_DIR)/4_scan_stitch.odb
 	    | tee $(LOGS)/check_flow_$$mode.log || status=1; \
 	done; \
 	exit $$status
+
+# checks of every landing
+SIGNOFF_CONFIG := signoff/icc.toml
+
+.PHONY: ci model-test function early check-placed
+model-test:
+	$(PYTHON) -m unittest discover -s model
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
+
+early: ci-flow
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_scan_stitch.odb --out build/signoff/early -j $(NUM_CORES)
+
+check-placed: ci-flow
+	CHECK_DB=4_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_placed.log
+
+ci: model-test function ci-flow early check-placed

@@ -55,17 +55,21 @@ set ring_scan_input [get_ports {scan_in[7]}]
 set ring_scan_output [get_ports {scan_out[7]}]
 
 # crossings between pix_clk and ring_clk
+# The bound is the functional pixel period in both modes, because the shift mode's slower clock does not make the
+# handshake's bus any longer.
+set crossing_bound 841.75
+
 # The clocks are asynchronous. The ring's request register is held while the handshake is busy and is read in the
 # pixel domain only after the request has passed its synchronizer, so each bus bit needs only to arrive within one
 # pixel period. Hold has no meaning across the crossing.
 set ring_to_pixel [get_cells {u_ring_node.request*}]
-set_max_delay $pix_period -ignore_clock_latency -from $ring_to_pixel -to [get_clocks pix_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $ring_to_pixel -to [get_clocks pix_clk]
 set_false_path -hold -from $ring_to_pixel -to [get_clocks pix_clk]
 
 # The result register is stable while the acknowledge is high, and the ring node takes it only after the acknowledge
 # has passed its synchronizer. The acknowledge and the synchronized pixel reset each enter a two-stage synchronizer.
 set pixel_to_ring [get_cells {u_config.acknowledge* u_config.result* u_pix_reset_sync.sync_out*}]
-set_max_delay $pix_period -ignore_clock_latency -from $pixel_to_ring -to [get_clocks ring_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $pixel_to_ring -to [get_clocks ring_clk]
 set_false_path -hold -from $pixel_to_ring -to [get_clocks ring_clk]
 
 # asynchronous resets
@@ -74,5 +78,5 @@ set_false_path -hold -from $pixel_to_ring -to [get_clocks ring_clk]
 set_input_delay -clock pix_clk 0.0 [get_ports pix_rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
 set reset_inputs [get_ports {pix_rst_n ring_rst_n}]
-set_max_delay $pix_period -ignore_clock_latency -from $reset_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

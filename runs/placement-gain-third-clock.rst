@@ -6,7 +6,7 @@ Run P3 placed the RTL of commit 57da332 through detailed placement: gain in thre
     u_gain.component[1].u_scale.product_q[18]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  788.46  895.54 -107.08 (VIOLATED)
     u_matrix.row[1].column[2].u_multiply.exponent_q[7]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  787.36  852.25  -64.89 (VIOLATED)
 
-The gain's product tree and its carry-propagate add were in one clock. Its carry-save rows are now registered before the add, and the rounding has a clock of its own. The matrix exponent paths closed once the gain moved, because the placer no longer pulled the shared region toward the gain.
+The gain's product tree and its carry-propagate add were in one clock. Its carry-save rows are now registered before the add, and the rounding has a clock of its own. The matrix exponent paths no longer fail in P3. Their RTL did not change between the two runs, and why they closed was not traced.
 
 After the change the worst endpoint is the gain's rounded result, 20 ps short, and only 18 endpoints fail::
 

@@ -802,8 +802,11 @@ module icc_tb;
     logic [15:0] table_address;
     logic fresh;
     logic [7:0] status;
-    logic [15:0] unmapped [12] = '{16'h0002, 16'h000f, 16'h0013, 16'h0029, 16'h0033, 16'h0037, 16'h0039,
-                                   16'h0050, 16'h005b, 16'h0100, 16'h0fff, 16'h1900};
+    logic [15:0] unmapped [16] = '{16'h0002, 16'h000f, 16'h0013, 16'h0029, 16'h0033, 16'h0037, 16'h0039,
+                                   16'h0050, 16'h005b, 16'h0100, 16'h0fff, 16'h1900, 16'h0240, 16'h0241,
+                                   16'h0242, 16'h024f};
+    logic [31:0] fourth [4] = '{32'h05a3, 32'h00c6, 32'h009b, 32'ha55a3c};
+    logic [31:0] word;
     int mark;
 
     // reset values, before anything is written
@@ -829,6 +832,15 @@ module icc_tb;
     table_address = unused_entry(ADDR_TABLE);
     write_register(table_address, 32'h8001fffe);
     expect_register(table_address, 32'h8001fffe, "table word of the first table");
+
+    // the second write leaves the first word on the SRAM output, so a stale read register shows it
+    for (int t = 3; t < 6; t++) begin
+      table_address = unused_entry(ADDR_TABLE + 16'(256 * t + 16 * t));
+      word = 32'h7f01_c003 ^ (32'(t) << 20);
+      write_register(table_address, ~word);
+      write_register(table_address, word);
+      expect_register(table_address, word, $sformatf("log encode table word of table %0d", t));
+    end
 
     // every coefficient register holds its own value and only its width
     foreach (registers[i]) begin
@@ -856,6 +868,24 @@ module icc_tb;
     write_register(ADDR_BLANK_CLOCKS, 32'h1234_0020);
     expect_register(ADDR_BLANK_CLOCKS, 32'h0020, "BLANK_CLOCKS keeps 16 bits");
 
+    // vector 3 first, then the same fields of the other vectors and a register outside qualify
+    foreach (fourth[f]) begin
+      write_register(ADDR_HUE + 16'(12 + f), fourth[f]);
+      registers[registers.size() - 4 + f].reset = fourth[f];
+    end
+    foreach (registers[i]) begin
+      if (registers[i].address >= ADDR_HUE && registers[i].address < ADDR_HUE + 16'd12) begin
+        registers[i].reset = (32'h0013_5a21 + 32'h0101_0101 * registers[i].address) & mask_of(registers[i].width);
+        write_register(registers[i].address, registers[i].reset);
+      end
+    end
+    write_register(ADDR_GAIN + 16'd1, registers[1].reset);
+    foreach (registers[i]) begin
+      if (registers[i].address >= ADDR_HUE) begin
+        expect_register(registers[i].address, registers[i].reset, "hue register after writes to the other vectors");
+      end
+    end
+
     // unmapped addresses and STATUS answer ADDRESS, and a refused READ keeps the result copy
     expect_register(ADDR_GAIN, registers[0].reset, "result copy before refused reads");
     foreach (unmapped[i]) begin
@@ -866,6 +896,13 @@ module icc_tb;
     write_register(ADDR_STATUS, 32'h1);
     expect_status(FLAG_ADDRESS, "WRITE to STATUS");
     clear_status();
+    expect_refused_read(16'h0243, FLAG_ADDRESS, "READ of a hue address with bit 9 set");
+    clear_status();
+    foreach (registers[i]) begin
+      if (registers[i].address >= ADDR_HUE) begin
+        expect_register(registers[i].address, registers[i].reset, "hue register after writes with bit 9 set");
+      end
+    end
     expect_refused_read(16'h0058, FLAG_ADDRESS, "READ of a seventh hue vector");
     fetch(fresh, status, data);
     if (fresh || data !== registers[0].reset) begin
@@ -943,6 +980,25 @@ module icc_tb;
     // commit and cancel with no video
     frame(8'd0, CMD_COMMIT, 16'h0, 32'h0, 8);
     expect_register(ADDR_STATUS, 32'h1 | 32'he, "STATUS with a commit pending in blanking");
+
+    // A refusal is taken no sooner than four ring clocks after the idle word that executes the
+    // write: one to raise the request, one for the first acknowledge flop and two to take the
+    // result. A FETCH after one or two idle words samples its command word before that, so its
+    // word 3 must not show the flag even when it arrives while word 2 passes.
+    for (int trial = 0; trial < 8; trial++) begin
+      ring_idle(trial);
+      frame(8'd0, CMD_WRITE, ADDR_GAIN, 32'h1, 1 + trial % 2);
+      fetch(fresh, status, data);
+      if (status !== 8'h00) begin
+        fail($sformatf("FETCH %0d idle words after a refused write: status %h, expected 00", 1 + trial % 2,
+                       status));
+      end
+      fetch(fresh, status, data);
+      if (status !== FLAG_PENDING) begin
+        fail($sformatf("second FETCH after a refused write: status %h, expected %h", status, FLAG_PENDING));
+      end
+      clear_status();
+    end
     frame(8'd0, CMD_CANCEL, 16'h0, 32'h0, 8);
     expect_register(ADDR_STATUS, 32'he, "STATUS after CANCEL in blanking");
     expect_status(8'h00, "COMMIT and CANCEL");

@@ -346,16 +346,23 @@ class Direct:
 
     def place(self, rng, triple):
         # one linearize entry and one log segment per distinct code of a component
-        codes = []
+        return pack(*(self.code(rng, c, table_word(triple[c], 0)) for c in range(3)))
+
+    def code(self, rng, component, log_word):
+        # the linearize result has weight 128 in the log segment, so log_word may interpolate
+        if log_word not in self.codes[component]:
+            used = set(self.codes[component].values())
+            entry = rng.choice([e for e in range(1, 120) if e not in used])
+            self.codes[component][log_word] = entry
+            self.set(component, entry, table_word((entry << 8) | 0x80, 0))
+            self.set(3 + component, entry, log_word)
+        return 16 * self.codes[component][log_word] + rng.randrange(16)
+
+    def fine_output(self):
+        # y = 15 * x[15:8] + x[7:0], so every step of a qualified code moves the output
         for c in range(3):
-            if triple[c] not in self.codes[c]:
-                used = set(self.codes[c].values())
-                entry = rng.choice([e for e in range(1, 120) if e not in used])
-                self.codes[c][triple[c]] = entry
-                self.set(c, entry, table_word((entry << 8) | 0x80, 0))
-                self.set(3 + c, entry, table_word(triple[c], 0))
-            codes.append(16 * self.codes[c][triple[c]] + rng.randrange(16))
-        return pack(*codes)
+            for e in range(256):
+                self.set(6 + c, e, table_word(240 * e, 4096))
 
 
 def play(case, items, pixels, curve):
@@ -550,8 +557,8 @@ def extremes_fixed(rng):
     triples = [(rng.choice(levels), rng.choice(levels), rng.choice(levels)) for _ in range(20)]
     pixels = [curve.place(rng, triple) for triple in triples]
     for c in range(3):
-        for code, entry in curve.codes[c].items():
-            curve.set(3 + c, entry, table_word(code, rng.choice([1, 3, -5, 255, -32767])))
+        for word, entry in curve.codes[c].items():
+            curve.set(3 + c, entry, table_word(word, rng.choice([1, 3, -5, 255, -32767])))
         for e in range(256):
             curve.set(6 + c, e, table_word(rng.randrange(0, 4096) * 16 + 8, rng.choice([0, 16, -16, 4096, -4096])))
     items = coefficients(slopes=(0x200, 0x600, 0x401), offsets=(1, -1, 0), saturation=0x600,
@@ -572,8 +579,68 @@ def extremes_fixed(rng):
                                            rng.choice([0x7fff, 0x8000, 0x0000, 0xfff0])))
     items = coefficients(offsets=(0x7ff, -0x800, 0), vectors=[(0, 255, 0, (127, -128, 0))])
     counts.append(play(case, items, binned(rng, [3, 90, 180, 250], 16), curve))
+    case.mark(4)
+
+    # saturation about luma, one frame per value, with Booth digits of -2 in 1024 - a at
+    # every position that moves the result by more than half a code
+    curve = Direct()
+    curve.fine_output()
+    pool = [[rng.randrange(30000, 34000) for _ in range(16)] for _ in range(3)]
+    first = True
+    for saturation in (0x400, 0x3f8, 0x3e0, 0x460, 0x380, 0x200, 0x600, 0xb00, 0x4cd):
+        pixels = [curve.place(rng, [rng.choice(pool[c]) for c in range(3)]) for _ in range(20)]
+        if first:
+            # log codes at and past 65535, which the fine output table tells from 65534
+            words = [table_word(0xffc0, 0x0100), table_word(0xffff, 0x0002), table_word(0xfff0, 0x7fff),
+                     table_word(0xffff, 0), table_word(0xfffe, 0), table_word(0xfffe, 0x0002)]
+            for i in range(12):
+                pixels.append(pack(*(curve.code(rng, c, words[(i + 2 * c) % 6] if (i + c) % 4 else
+                                                table_word(rng.choice(pool[c]), 0)) for c in range(3))))
+            first = False
+        counts.append(play(case, coefficients(saturation=saturation), pixels, curve))
+    case.mark(5)
+
+    # softness of 128 and more at distances whose radix-4 digits pick 3S; vector 3 is written
+    # first, so a write to another vector that leaks into it changes the keys
+    curve = Direct()
+    curve.fine_output()
+    vectors = [(3, 24, 128, (20, -16, 12)), (400, 24, 200, (-18, 14, 22)), (2036, 24, 255, (16, 20, -24)),
+               (1000, 24, 140, (-22, -12, 18))]
+    items = coefficients(vectors=vectors)
+    fourth = [item for item in items if icc.ADDR_HUE + 12 <= item[0] < icc.ADDR_HUE + 16]
+    items = fourth + [item for item in items if item not in fourth]
+    pixels = []
+    for center, width, softness, offsets in vectors:
+        for distance in (3, -3, 7, -7, 1, -2, 0, 11):
+            pixels.append(curve.place(rng, hue_triple(rng, (center + distance) % 1536)))
+    rng.shuffle(pixels)
+    counts.append(play(case, items, pixels, curve))
+    keys = [icc.hue_key(icc.hue(*graded(case.model, data)), *vector[:3]) for data in pixels for vector in vectors]
+    case.notes.append(f"soft keys {sum(0 < key < 255 for key in keys)}")
     case.notes.append("entries " + ", ".join(map(str, counts)))
     case.save()
+
+
+def hue_triple(rng, hue):
+    # graded codes of exactly this hue, kept within a few re-encode entries
+    sector, fraction = divmod(hue, 256)
+    q = fraction if sector % 2 == 0 else 255 - fraction
+    low = rng.randrange(20000, 20400)
+    high = low + rng.randrange(3000, 4000)
+    mid = low + -(-q * (high - low) // 256)
+    order = [(0, 1, 2), (1, 0, 2), (1, 2, 0), (2, 1, 0), (2, 0, 1), (0, 2, 1)][sector]
+    triple = [0, 0, 0]
+    for index, value in zip(order, (high, mid, low)):
+        triple[index] = value
+    assert icc.hue(*triple) == hue, (hue, triple)
+    return tuple(triple)
+
+
+def graded(model, data):
+    # the codes that reach qualify, for a case whose grade is the identity
+    codes = [(data >> (12 * c)) & 0xfff for c in range(3)]
+    linear = [icc.linearize(codes[c], model.tables[c][codes[c] >> 4]) for c in range(3)]
+    return [icc.log_encode(linear[c], model.tables[3 + c][linear[c] >> 8]) for c in range(3)]
 
 
 def r3_reload(rng):

@@ -274,3 +274,44 @@ Clock domain crossings
      - two-flop reset synchronizer
 
 The pixel side takes the request fields at least two pixel clocks after the request's first synchronizer stage samples it, and the ring node takes the result at least two ring clocks after the acknowledge is sampled. The fields have settled by then as long as each bus path is shorter than one pixel period, which the constraints bound.
+
+Scan and clock gating
+---------------------
+
+The netlist is full scan, with eight chains. Chains 0 to 6 hold the pixel domain's flip-flops, balanced within 10% of each other, and chain 7 the ring domain's, so no chain changes clock inside the block. ASAP7's scan flip-flop (SDFH) has only an inverted output, so a chain inverts once per flip-flop and the flush pattern allows for it. Each chain continues into the same chain of the copy below, whose clock arrives at another time, so every chain ends in a lockup latch (DLLx1, transparent while its clock is low) before its ``scan_out``. That gives the next copy half a shift period of hold margin.
+
+The scan ports stand in the RTL with their outputs tied low. The flow swaps each flip-flop for its scan twin before placement and stitches the chains by location after global placement. ``scan_en_out`` and ``test_mode_out`` are buffered copies of their inputs, so that a column shares them by abutment.
+
+Clock gates are instantiated in the RTL through ``icc_clock_gate``, a wrapper of the kit's ICG cell with its test input on ``test_mode``. Each pipeline stage's data registers share one gate, enabled by the valid bit that enters the stage. Each unit's shadow and active coefficient banks have gates on their write and swap strobes, and each SRAM's chip enable is high only for a read or a write.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist. In run P3 the standard cells cover 8,343 um2 at synthesis, the scan twins add 553 um2 and the nine SRAMs (``fakeram7_256x32``, 8.36 by 42.0 um) 3,160 um2. At 54% that needs a core of 22,327 um2, which at 5:2 is 94.5 um high. The die is rounded up to whole steps of 2.16 um, which are whole rows and whole M4 tracks, with a margin of 2.16 um on every side. The die is 248.4 by 99.36 um and the core 244.08 by 95.04 um, so the starting utilization is 52.0%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Place
+   * - Linearize SRAMs
+     - west group, starting 14 um inside the core so that the west pins keep a free band
+   * - Log-encode SRAMs
+     - middle group, about 50% of the width
+   * - Re-encode SRAMs
+     - east group, about 85% of the width
+   * - Video inputs and outputs
+     - west and east edges on M4, ``pix_clk`` at the middle of the west edge with a reset on each side
+   * - Ring and scan inputs
+     - north edge on M5
+   * - Ring and scan outputs
+     - south edge on M5, each at the x of its input
+
+Each group stands south, north, south (or the reverse), so no two macros share an x range and the block stays one macro tall wherever a bus crosses it. The first macro of a group is mirrored (MY) and the other two are not, so the pin edges of the first two face a channel of 13 um, which holds the address, read and write registers and their hold buffers. Macros sit flush with the core edge, because a row shorter than 14 um beside a macro gets no tap. Every placement is made by a script that finds the macros and pins by query and derives coordinates from the core size.
+
+Each ``m_axis`` bit sits at exactly the height of its ``s_axis`` bit, on a pitch of six M4 tracks (0.288 um), so copies placed side by side or in a column keep the bus straight. The macros block M1 to M4, so where the bus crosses one it runs on M6, which carries no power.
+
+Power grid
+----------
+
+The grid has followpin rails on M1 and M2, vertical M5 straps 0.12 um wide at a pitch of 5.4 um over the logic and over the SRAMs' M4 supply pins, and the block's supply pins as horizontal M8 and vertical M9 straps, 1.6 um wide at a pitch of 10.8 um from an offset of 2.0 um. The die's M8 and M9 grid must use that pitch and offset, so that a copy's pins land under the die's straps. M5 meets M8 through via stacks where they cross, with cuts spread to the rule's spacing. M6 carries no power and stays free for the bus over the macros. The static drop must stay under 3% of the supply on each rail, with 2.0 mW taken for each SRAM.

@@ -221,6 +221,12 @@ foreach flops $chains {
     odb::dbNet_destroy $old
     set old $upstream
   }
+
+  # A tie net that other loads still share keeps the port's name, and the netlist writer would then give the port
+  # a second driver, so it is renamed.
+  if {$old ne "NULL" && [$old getName] eq [$scan_out getName]} {
+    $old rename scan_out_tie_$chain
+  }
   set port_net [new_net scan_out_$chain]
   $scan_out connect $port_net
   set tail [odb::dbInst_create $block $buffer scan_out_buffer_$chain]

@@ -424,14 +424,16 @@ module icc_grade (
     logic [PRODUCT_WIDTH-1:0] single;
     logic [PRODUCT_WIDTH-1:0] double;
     logic [PRODUCT_WIDTH-1:0] row;
+    logic [3:0] select;
 
     single = PRODUCT_WIDTH'(luma_code);
     double = PRODUCT_WIDTH'(luma_code) << 1;
     for (int j = 0; j < 7; j++) begin
-      row = ({PRODUCT_WIDTH{digit_select[j][0]}} & single) |
-            ({PRODUCT_WIDTH{digit_select[j][1]}} & double) |
-            ({PRODUCT_WIDTH{digit_select[j][2]}} & ~single) |
-            ({PRODUCT_WIDTH{digit_select[j][3]}} & ~double);
+      select = digit_select >> (4 * j);
+      row = ({PRODUCT_WIDTH{select[0]}} & single) |
+            ({PRODUCT_WIDTH{select[1]}} & double) |
+            ({PRODUCT_WIDTH{select[2]}} & ~single) |
+            ({PRODUCT_WIDTH{select[3]}} & ~double);
       balance_rows[j] = row << (2 * j);
     end
   end

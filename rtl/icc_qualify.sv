@@ -416,9 +416,15 @@ module icc_qualify #(
 
     always_comb begin
       for (int i = 0; i < HUE_VECTORS; i++) begin
+        logic [7:0] vector_key;
+        logic [23:0] vector_offsets;
+        logic [7:0] offset;
+        vector_key = key >> (8 * i);
+        vector_offsets = offset_active >> (24 * i);
+        offset = vector_offsets >> (8 * c);
         for (int j = 0; j < 8; j++) begin
-          rows[8 * i + j] = SUM_WIDTH'({~(key[i][j] & offset_active[i][c][7]),
-                                        offset_active[i][c][6:0] & {7{key[i][j]}}}) << j;
+          rows[8 * i + j] = SUM_WIDTH'({~(vector_key[j] & offset[7]),
+                                        (vector_key[j] ? offset[6:0] : 7'd0)}) << j;
         end
       end
       rows[SUM_ROWS - 2] = SUM_WIDTH'(color[16 * c +: 16]) << 2;
@@ -447,7 +453,13 @@ module icc_qualify #(
 
       sum = '0;
       for (int i = 0; i < HUE_VECTORS; i++) begin
-        sum = sum + key[i][2:0] * offset_active[i][c][2:0];
+        logic [7:0] vector_key;
+        logic [23:0] vector_offsets;
+        logic [7:0] offset;
+        vector_key = key >> (8 * i);
+        vector_offsets = offset_active >> (24 * i);
+        offset = vector_offsets >> (8 * c);
+        sum = sum + vector_key[2:0] * offset[2:0];
       end
       parity_next[c] = sum[2];
     end

@@ -371,7 +371,7 @@ Addresses are 16 bits. Every coefficient register has a shadow copy, which ``WRI
      - none
      - Entry e of table t = 3s + c, stage s (0 linearize, 1 log encode, 2 re-encode), component c
 
-Hue vectors exist for i from 0 to ``HUE_VECTORS`` - 1 (6 in this build). Registers are written from the low bits of the data field, and the other bits are ignored and read as 0. Table words are 32 bits. Each table word holds its base in bits 15:0 and its slope in bits 31:16.
+Hue vectors exist for i from 0 to ``HUE_VECTORS`` - 1 (4 in this build). Registers are written from the low bits of the data field, and the other bits are ignored and read as 0. Table words are 32 bits. Each table word holds its base in bits 15:0 and its slope in bits 31:16.
 
 Commit
 ~~~~~~

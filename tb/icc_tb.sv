@@ -805,7 +805,7 @@ module icc_tb;
     logic [15:0] unmapped [16] = '{16'h0002, 16'h000f, 16'h0013, 16'h0029, 16'h0033, 16'h0037, 16'h0039,
                                    16'h0050, 16'h005b, 16'h0100, 16'h0fff, 16'h1900, 16'h0240, 16'h0241,
                                    16'h0242, 16'h024f};
-    logic [31:0] fourth [4] = '{32'h05a3, 32'h00c6, 32'h009b, 32'ha55a3c};
+    logic [31:0] last_vector [4] = '{32'h05a3, 32'h00c6, 32'h009b, 32'ha55a3c};
     logic [31:0] word;
     int mark;
 
@@ -869,9 +869,9 @@ module icc_tb;
     expect_register(ADDR_BLANK_CLOCKS, 32'h0020, "BLANK_CLOCKS keeps 16 bits");
 
     // vector 3 first, then the same fields of the other vectors and a register outside qualify
-    foreach (fourth[f]) begin
-      write_register(ADDR_HUE + 16'(12 + f), fourth[f]);
-      registers[registers.size() - 4 + f].reset = fourth[f];
+    foreach (last_vector[f]) begin
+      write_register(ADDR_HUE + 16'(12 + f), last_vector[f]);
+      registers[registers.size() - 4 + f].reset = last_vector[f];
     end
     foreach (registers[i]) begin
       if (registers[i].address >= ADDR_HUE && registers[i].address < ADDR_HUE + 16'd12) begin
@@ -896,6 +896,12 @@ module icc_tb;
     write_register(ADDR_STATUS, 32'h1);
     expect_status(FLAG_ADDRESS, "WRITE to STATUS");
     clear_status();
+    expect_refused_read(16'h0058, FLAG_ADDRESS, "READ of a seventh hue vector");
+    fetch(fresh, status, data);
+    if (fresh || data !== registers[0].reset) begin
+      fail($sformatf("refused READ changed the result copy to %h (fresh %b)", data, fresh));
+    end
+    clear_status();
     expect_refused_read(16'h0243, FLAG_ADDRESS, "READ of a hue address with bit 9 set");
     clear_status();
     foreach (registers[i]) begin
@@ -903,12 +909,6 @@ module icc_tb;
         expect_register(registers[i].address, registers[i].reset, "hue register after writes with bit 9 set");
       end
     end
-    expect_refused_read(16'h0058, FLAG_ADDRESS, "READ of a seventh hue vector");
-    fetch(fresh, status, data);
-    if (fresh || data !== registers[0].reset) begin
-      fail($sformatf("refused READ changed the result copy to %h (fresh %b)", data, fresh));
-    end
-    clear_status();
 
     // unknown commands
     foreach (unmapped[i]) begin
@@ -981,17 +981,17 @@ module icc_tb;
     frame(8'd0, CMD_COMMIT, 16'h0, 32'h0, 8);
     expect_register(ADDR_STATUS, 32'h1 | 32'he, "STATUS with a commit pending in blanking");
 
-    // A refusal is taken no sooner than four ring clocks after the idle word that executes the
-    // write: one to raise the request, one for the first acknowledge flop and two to take the
-    // result. A FETCH after one or two idle words samples its command word before that, so its
-    // word 3 must not show the flag even when it arrives while word 2 passes.
+    // A refused write sets its flag no sooner than four ring clocks after the idle word that
+    // executes it (request, first acknowledge flop, and two clocks to take the result). A FETCH
+    // after one or two idle words has taken its snapshot by then, so word 3 must not show the
+    // flag, even though it can arrive while word 2 passes.
     for (int trial = 0; trial < 8; trial++) begin
+      int idle = 1 + trial % 2;
       ring_idle(trial);
-      frame(8'd0, CMD_WRITE, ADDR_GAIN, 32'h1, 1 + trial % 2);
+      frame(8'd0, CMD_WRITE, ADDR_GAIN, 32'h1, idle);
       fetch(fresh, status, data);
       if (status !== 8'h00) begin
-        fail($sformatf("FETCH %0d idle words after a refused write: status %h, expected 00", 1 + trial % 2,
-                       status));
+        fail($sformatf("FETCH %0d idle words after a refused write: status %h, expected 00", idle, status));
       end
       fetch(fresh, status, data);
       if (status !== FLAG_PENDING) begin

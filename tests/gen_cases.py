@@ -581,22 +581,20 @@ def extremes_fixed(rng):
     counts.append(play(case, items, binned(rng, [3, 90, 180, 250], 16), curve))
     case.mark(4)
 
-    # saturation about luma, one frame per value, with Booth digits of -2 in 1024 - a at
-    # every position that moves the result by more than half a code
+    # saturation about luma, one frame per value, so that 1024 - a has a Booth digit of -2 at each
+    # radix-4 position from 0 to 5 (position 6 cannot hold one)
     curve = Direct()
     curve.fine_output()
     pool = [[rng.randrange(30000, 34000) for _ in range(16)] for _ in range(3)]
-    first = True
-    for saturation in (0x400, 0x3f8, 0x3e0, 0x460, 0x380, 0x200, 0x600, 0xb00, 0x4cd):
+    top = [table_word(0xffc0, 0x0100), table_word(0xffff, 0x0002), table_word(0xfff0, 0x7fff),
+           table_word(0xffff, 0), table_word(0xfffe, 0), table_word(0xfffe, 0x0002)]
+    for index, saturation in enumerate((0x400, 0x3d2, 0x402, 0x3f8, 0x3e0, 0x380, 0x200, 0x600, 0xb00)):
         pixels = [curve.place(rng, [rng.choice(pool[c]) for c in range(3)]) for _ in range(20)]
-        if first:
-            # log codes at and past 65535, which the fine output table tells from 65534
-            words = [table_word(0xffc0, 0x0100), table_word(0xffff, 0x0002), table_word(0xfff0, 0x7fff),
-                     table_word(0xffff, 0), table_word(0xfffe, 0), table_word(0xfffe, 0x0002)]
-            for i in range(12):
-                pixels.append(pack(*(curve.code(rng, c, words[(i + 2 * c) % 6] if (i + c) % 4 else
-                                                table_word(rng.choice(pool[c]), 0)) for c in range(3))))
-            first = False
+
+        # log codes at and past 65535 with the grade at unity, where the fine output table tells them from 65534
+        for i in range(12 if index == 0 else 0):
+            words = [top[(i + 2 * c) % 6] if (i + c) % 4 else table_word(rng.choice(pool[c]), 0) for c in range(3)]
+            pixels.append(pack(*(curve.code(rng, c, words[c]) for c in range(3))))
         counts.append(play(case, coefficients(saturation=saturation), pixels, curve))
     case.mark(5)
 
@@ -607,16 +605,18 @@ def extremes_fixed(rng):
     vectors = [(3, 24, 128, (20, -16, 12)), (400, 24, 200, (-18, 14, 22)), (2036, 24, 255, (16, 20, -24)),
                (1000, 24, 140, (-22, -12, 18))]
     items = coefficients(vectors=vectors)
-    fourth = [item for item in items if icc.ADDR_HUE + 12 <= item[0] < icc.ADDR_HUE + 16]
-    items = fourth + [item for item in items if item not in fourth]
+    last_vector = [item for item in items if icc.ADDR_HUE + 12 <= item[0] < icc.ADDR_HUE + 16]
+    items = last_vector + [item for item in items if item not in last_vector]
     pixels = []
     for center, width, softness, offsets in vectors:
         for distance in (3, -3, 7, -7, 1, -2, 0, 11):
             pixels.append(curve.place(rng, hue_triple(rng, (center + distance) % 1536)))
     rng.shuffle(pixels)
     counts.append(play(case, items, pixels, curve))
-    keys = [icc.hue_key(icc.hue(*graded(case.model, data)), *vector[:3]) for data in pixels for vector in vectors]
-    case.notes.append(f"soft keys {sum(0 < key < 255 for key in keys)}")
+    soft = [sum(0 < icc.hue_key(icc.hue(*graded(case.model, data)), *vector[:3]) < 255 for data in pixels)
+            for vector in vectors]
+    assert all(soft), soft
+    case.notes.append("soft keys per vector " + ", ".join(map(str, soft)))
     case.notes.append("entries " + ", ".join(map(str, counts)))
     case.save()
 

@@ -58,19 +58,33 @@ module icc_table_port #(
   end
 
   // idle counter
+  // The comparison with blank_clocks is registered from the next count, so that the SRAM enables do not wait for
+  // it. blank_clocks changes only when a request executes, and no table request can follow in the next clock.
   logic [15:0] idle_clocks;
+  logic [15:0] idle_next;
+  logic        idle_reached;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      idle_clocks <= '0;
-    end else if (in_valid) begin
-      idle_clocks <= '0;
+  always_comb begin
+    if (in_valid) begin
+      idle_next = '0;
     end else if (idle_clocks != 16'hffff) begin
-      idle_clocks <= idle_clocks + 16'd1;
+      idle_next = idle_clocks + 16'd1;
+    end else begin
+      idle_next = idle_clocks;
     end
   end
 
-  assign blanking = ~in_valid & (idle_clocks >= blank_clocks);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle_clocks  <= '0;
+      idle_reached <= icc_pkg::BLANK_CLOCKS_RESET == 16'd0;
+    end else begin
+      idle_clocks  <= idle_next;
+      idle_reached <= idle_next >= blank_clocks;
+    end
+  end
+
+  assign blanking = ~in_valid & idle_reached;
 
   // sram ports
   logic [2:0]  access;

@@ -5,6 +5,7 @@ SHELL := bash
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 RTL_DIR ?= rtl
 NUM_CORES := 8
 
@@ -20,7 +21,7 @@ DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.t
 SDC := constraints/icc_func.sdc constraints/icc_shift.sdc constraints/icc_common.sdc
 COMMON := flow/open.tcl flow/settings.tcl
 
-.PHONY: synth floorplan place timing check-floorplan ci-flow FORCE
+.PHONY: synth floorplan place timing check-floorplan ci-flow cts route final check-clock-tree FORCE
 FORCE:
 
 $(BUILD_DIR) $(KEYS) $(LOGS) $(REPORTS):
@@ -64,6 +65,11 @@ $(eval $(call stage,3_scan_swap,scan_swap.tcl,3_pdn.odb))
 $(eval $(call stage,4_global_place,global_place.tcl,3_scan_swap.odb,$(SDC)))
 $(eval $(call stage,4_scan_stitch,scan_stitch.tcl,4_global_place.odb))
 $(eval $(call stage,5_detail_place,detail_place.tcl,4_scan_stitch.odb,$(SDC)))
+$(eval $(call stage,6_1_clock_tree,cts.tcl,5_detail_place.odb,$(SDC)))
+$(eval $(call stage,6_cts,cts_repair.tcl,6_1_clock_tree.odb,$(SDC)))
+$(eval $(call stage,7_global_route,global_route.tcl,6_cts.odb,$(SDC)))
+$(eval $(call stage,8_detail_route,detail_route.tcl,7_global_route.odb))
+$(eval $(call stage,9_eco,eco.tcl,8_detail_route.odb,$(SDC)))
 
 floorplan: $(BUILD_DIR)/3_pdn.odb
 
@@ -81,6 +87,74 @@ place: $(REPORTS)/5_detail_place_cells.txt
 	cat $(REPORTS)/5_detail_place_func.summary.txt
 
 timing: place
+
+# timing after each later stage, both modes at the slow and fast corners
+define stage_reports
+$(KEYS)/$(1)_reports.key: $(BUILD_DIR)/$(1).odb FORCE | $(KEYS)
+	@$$(STAMP) $$@ flow/report_timing.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(1).odb
+
+$(REPORTS)/$(1)_timing.txt: $(KEYS)/$(1)_reports.key | $(LOGS) $(REPORTS)
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    TIMING_DB=$(1).odb TIMING_MODE=$$$$mode TIMING_CORNER=$$$$corner $(OPENROAD) flow/report_timing.tcl 2>&1 \
+	      | tee $(LOGS)/$(1)_timing_$$$${mode}_$$$$corner.log | sed -n '/^worst slack max/,/^failing hold/p' \
+	      | sed "s/^/$$$$mode $$$$corner  /"; \
+	  done; \
+	done > $$@.partial
+	mv $$@.partial $$@
+endef
+
+$(eval $(call stage_reports,6_cts))
+$(eval $(call stage_reports,7_global_route))
+$(eval $(call stage_reports,8_detail_route))
+$(eval $(call stage_reports,9_eco))
+
+cts: $(REPORTS)/6_cts_timing.txt
+	cat $<
+	$(MAKE) check-clock-tree CLOCK_DB=6_cts.odb
+
+# pix_clk insertion delay and skew at the slow corner, over every register and SRAM clock pin
+CLOCK_DB ?= final.odb
+check-clock-tree: $(BUILD_DIR)/$(CLOCK_DB)
+	CHECK_DB=$(CLOCK_DB) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+
+route: $(REPORTS)/8_detail_route_timing.txt
+	cat $<
+
+# final database, netlist, DEF, GDS and picture
+KLAYOUT_DIR := $(BUILD_DIR)/klayout
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+ROUTE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(KEYS)/final.key: $(BUILD_DIR)/9_eco.odb FORCE | $(KEYS)
+	@$(STAMP) $@ flow/final.tcl $(COMMON) $(BUILD_DIR)/9_eco.odb
+
+$(BUILD_DIR)/final.odb: $(KEYS)/final.key | $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	mkdir -p $(KLAYOUT_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(KLAYOUT_DIR)/asap7.lyt --lef-files $(ROUTE_LEFS) --reference-dir $(BUILD_DIR)
+	GDS_ALLOW_EMPTY='fakeram7_256x32' klayout -zz -rd design_name=icc -rd in_def=$(BUILD_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
+
+$(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.25 IMAGE_DB=final.odb IMAGE_FILE=$@ \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
+
+check-gds: $(BUILD_DIR)/final.gds
+	$(PYTHON_EXE) scripts/check_gds.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def 2>&1 | tee $(LOGS)/check_gds.log
+
+final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/routed.png $(REPORTS)/9_eco_timing.txt
+	cat $(REPORTS)/9_eco_timing.txt
+	$(MAKE) check-clock-tree CLOCK_DB=final.odb
 
 check-floorplan: $(BUILD_DIR)/5_detail_place.odb
 	CHECK_DB=5_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -111,3 +185,46 @@ check-placed: ci-flow
 	CHECK_DB=4_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_placed.log
 
 ci: model-test function ci-flow early check-placed
+
+# own checks of the final layout
+FINAL_DB := $(BUILD_DIR)/final.odb
+
+.PHONY: checks check-gds check-scan check-fourstate check-vt check-layout check-link signoff
+check-scan: $(FINAL_DB)
+	SCAN_WORK=build/checks/scan tests/scan/run.sh $(FINAL_DB) 2>&1 | tee $(LOGS)/check_scan.log
+
+check-fourstate: | $(LOGS)
+	FOURSTATE_WORK=build/checks/fourstate tests/fourstate/run.sh 2>&1 | tee $(LOGS)/check_fourstate.log
+
+check-vt: $(FINAL_DB)
+	VT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_vt.tcl 2>&1 | tee $(LOGS)/check_vt.log
+
+check-layout: $(FINAL_DB)
+	CHECK_DB=final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_layout.log
+
+# the abutted link in both modes, each corner in a session of its own
+check-link: $(FINAL_DB)
+	status=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    LINK_DB=$(FINAL_DB) LINK_SPEF=$(BUILD_DIR)/final.spef LINK_MODE=$$mode LINK_CORNER=$$corner \
+	      $(OPENROAD) scripts/check_link.tcl 2>&1 | tee $(LOGS)/check_link_$${mode}_$$corner.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+checks:
+	status=0; \
+	for check in check-gds check-scan check-fourstate check-clock-tree check-vt check-layout check-link; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# the whole sign-off: every check of the command in both modes, then the own checks
+SIGNOFF_OUT := build/signoff/icc
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/routed.png $(REPORTS)/9_eco_timing.txt
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(RECORD),--record) 2>&1 \
+	  | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

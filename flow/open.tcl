@@ -5,22 +5,31 @@ if {[info exists ::env(BUILD_DIR)]} {
   set build_dir $::env(BUILD_DIR)
 }
 
-proc read_libraries {} {
+# Corners are given as name and process pairs. With one pair the session has a single unnamed corner, as before the
+# clock tree. The SRAM has only its typical view, which serves every corner.
+proc read_libraries {{corners {slow SS}}} {
   global platform_dir vt_flavors sram_lib
   source $platform_dir/liberty_suppressions.tcl
-  foreach vt $vt_flavors {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
-        read_liberty $lib
+  set several [expr {[llength $corners] > 2}]
+  if {$several} {
+    define_corners {*}[dict keys $corners]
+  }
+  dict for {corner process} $corners {
+    set target [expr {$several ? [list -corner $corner] : {}}]
+    foreach vt $vt_flavors {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        foreach lib [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*] {
+          read_liberty {*}$target $lib
+        }
       }
     }
+    read_liberty {*}$target $sram_lib
   }
-  read_liberty $sram_lib
 }
 
-proc open_design {name} {
+proc open_design {name {corners {slow SS}}} {
   global build_dir platform_dir dont_use_cells
-  read_libraries
+  read_libraries $corners
   read_db $build_dir/$name
   set_dont_use $dont_use_cells
   source $platform_dir/setRC.tcl

@@ -55,3 +55,26 @@ set lockup_master DLLx1_ASAP7_75t_L
 set port_buffer_master BUFx2_ASAP7_75t_L
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set chain_strip_height 5.4
+
+# clock tree
+set timing_corners {slow SS fast FF}
+set clock_wire_layer M5
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set sram_clock_buffer BUFx12_ASAP7_75t_SL
+set insertion_limit 350.0
+set skew_limit 80.0
+set sram_reach 80.0
+set sram_stage_delay 48.0
+set sram_wire_delay 0.1
+set trim_above 15.0
+set trim_below 40.0
+
+# timing repair
+set setup_margin 10.0
+set hold_margin 15.0
+
+# routing
+set route_adjustment 0.25
+set eco_hold_margin 5.0
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

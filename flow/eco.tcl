@@ -1,0 +1,80 @@
+source flow/open.tcl
+open_design 8_detail_route.odb $timing_corners
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+# extracted parasitics at each corner
+file mkdir $build_dir/tmp
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/tmp/8_detail_route.spef
+foreach corner [dict keys $timing_corners] {
+  read_spef -corner $corner $build_dir/tmp/8_detail_route.spef
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+proc connections {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  # Only the cells that the repair adds or resizes may move, and only nets whose pins changed lose their wires.
+  # Every other wire stays as routed.
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [connections $net]
+  }
+
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [connections $net]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set cell [$inst getName]
+        if {![dict exists $before $cell]
+            || [dict get $before $cell] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
+  puts "eco: $changed routed nets lost their wires"
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/9_eco_drc.rpt -verbose 1
+  check_antennas
+}
+
+save_design 9_eco.odb

@@ -46,5 +46,15 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - not routed
      - 9,118
      - placement-gain-third-clock.rst
+   * - P4
+     - 82e2ad2
+     - detailed placement
+     - -16.5
+     - -197.3
+     - 7.0
+     - not routed
+     - not routed
+     - 9,153
+     - placement-blanking-compare.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.

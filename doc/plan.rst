@@ -284,6 +284,19 @@ The scan ports stand in the RTL with their outputs tied low. The flow swaps each
 
 Clock gates are instantiated in the RTL through ``icc_clock_gate``, a wrapper of the kit's ICG cell with its test input on ``test_mode``. Each pipeline stage's data registers share one gate, enabled by the valid bit that enters the stage. Each unit's shadow and active coefficient banks have gates on their write and swap strobes, and each SRAM's chip enable is high only for a read or a write.
 
+Clock tree
+----------
+
+``pix_clk`` enters at the middle of the west edge. The tree is built by OpenROAD's tree builder from SLVT buffers (BUFx4, BUFx8 and BUFx12, with a BUFx24 root) and is routed on M4 to M7. Its wires are estimated as M5 while it is built, because the platform's default clock wire has about 2.7 times M5's resistance. A BUFx24 beside the pin drives the wire to the root at the middle of the sinks, so that the port's driver sees one buffer.
+
+Each clock gate is moved to the middle of its registers before the tree is built, and the builder puts the gates on a tree of their own with a subtree below each. It pads short branches with delay buffers from its own estimates and overshoots on some. After the tree is built, a branch below a delay buffer is moved to the buffer's input when all its registers arrive more than 15 ps after the mean register arrival and would still arrive no more than 40 ps before it, and a delay buffer left without loads is removed.
+
+The builder would put the SRAMs on a macro tree clocked well before the registers, so their clock pins are disconnected before the tree is built. Each SRAM then gets a BUFx12 beside its clock pin, fed from the ungated tree net within 80 um whose arrival plus about 48 ps (the stage of that buffer and its wire) comes nearest to the mean register arrival.
+
+At the slow corner, with the 5% derates and the port's driving cell, the insertion delay of ``pix_clk`` must stay at or under 350 ps and its skew at or under 80 ps, over every register and SRAM clock pin. ``make check-clock-tree`` measures both on the extracted layout.
+
+``ring_clk`` enters on the north edge and clocks only the ring node and chain 7, so it gets a small tree of its own. ``ring_clk_out`` is ``ring_clk`` passed through to the south edge, and the next copy's ring inputs are timed against it.
+
 Floorplan
 ---------
 

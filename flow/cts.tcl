@@ -44,9 +44,29 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# port buffer
+# The root buffer sits at the middle of the sinks, so the port's driver would otherwise drive the whole wire from the
+# west edge. A buffer beside the pin drives it instead.
+set port [$block findBTerm pix_clk]
+set port_net [$port getNet]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clock_port_buffer]
+set trunk [odb::dbNet_create $block pix_clk_trunk]
+$trunk setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $trunk
+set pin_box [$port getBBox]
+$port_buffer setLocation [expr {[$pin_box xMax] + [$block getDbUnitsPerMicron]}] [$pin_box yMin]
+$port_buffer setPlacementStatus PLACED
+detailed_placement
+
 # delay buffers
 # The tree builder pads short gated branches with delay buffers from its own estimates and overshoots on some, which
-# then set the insertion delay. A delay buffer whose registers all arrive late enough to spare its delay is removed.
+# then set the insertion delay. A branch below a delay buffer whose registers all arrive late enough to spare the
+# buffer's delay is moved to the buffer's input, and a delay buffer left without loads is removed.
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -55,20 +75,22 @@ proc arrival_at {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-proc arrivals_below {net} {
+proc arrivals_below {iterm} {
+  global below_insts
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  dict set below_insts $inst 1
+  if {[string match SDF* $master] || [string match DLL* $master]} {
+    return [list [arrival_at $iterm]]
+  }
   set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] || [string match DLL* $master]} {
-      lappend found [arrival_at $iterm]
-    } elseif {[string match BUF* $master] || [string match ICG* $master]} {
-      set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-      if {[$output getNet] ne "NULL"} {
-        lappend found {*}[arrivals_below [$output getNet]]
+  if {[string match BUF* $master] || [string match ICG* $master]} {
+    set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    if {[$output getNet] ne "NULL"} {
+      foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found {*}[arrivals_below $load]
+        }
       }
     }
   }
@@ -81,8 +103,9 @@ proc mean_arrival {} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 10} {incr round} {
   set target [mean_arrival]
+  set moved 0
   set removed 0
   set touched {}
   foreach inst [$block getInsts] {
@@ -91,33 +114,39 @@ for {set round 0} {$round < 4} {incr round} {
     }
     set input [$inst findITerm A]
     set output [$inst findITerm Y]
-    if {[$output getNet] eq "NULL"} {
-      continue
-    }
-    set below [arrivals_below [$output getNet]]
-    if {![llength $below]} {
+    set upstream [$input getNet]
+    set downstream [$output getNet]
+    if {$downstream eq "NULL"} {
       continue
     }
     set delay [expr {[arrival_at $output] - [arrival_at $input]}]
-    set latest [tcl::mathfunc::max {*}$below]
-    set earliest [tcl::mathfunc::min {*}$below]
-    if {$latest > $target + $trim_above && $earliest - $delay >= $target - $trim_below} {
-      set upstream [$input getNet]
-      set downstream [$output getNet]
-      foreach iterm [$downstream getITerms] {
-        if {[$iterm isInputSignal]} {
-          dict set touched [$iterm getInst] 1
-          $iterm disconnect
-          $iterm connect $upstream
-        }
+    foreach load [$downstream getITerms] {
+      if {![$load isInputSignal]} {
+        continue
       }
+      set below_insts {}
+      set below [arrivals_below $load]
+      if {![llength $below]} {
+        continue
+      }
+      set latest [tcl::mathfunc::max {*}$below]
+      set earliest [tcl::mathfunc::min {*}$below]
+      if {$latest > $target + $trim_above && $earliest - $delay >= $target - $trim_below} {
+        set touched [dict merge $touched $below_insts]
+        $load disconnect
+        $load connect $upstream
+        incr moved
+      }
+    }
+    if {![llength [lmap load [$downstream getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]]} {
       odb::dbInst_destroy $inst
       odb::dbNet_destroy $downstream
       incr removed
     }
   }
-  puts [format "round %d: mean register arrival %.1f ps, %d delay buffers removed" $round $target $removed]
-  if {!$removed} {
+  puts [format "round %d: mean register arrival %.1f ps, %d branches moved, %d delay buffers removed" \
+    $round $target $moved $removed]
+  if {!$moved} {
     break
   }
   estimate_parasitics -placement
@@ -134,7 +163,8 @@ proc tree_nets {root} {
     set queue [lrange $queue 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+          || [string match clock_buffer_* [$inst getName]]} {
         continue
       }
 

@@ -69,7 +69,13 @@ $(eval $(call stage,6_1_clock_tree,cts.tcl,5_detail_place.odb,$(SDC)))
 $(eval $(call stage,6_cts,cts_repair.tcl,6_1_clock_tree.odb,$(SDC)))
 $(eval $(call stage,7_global_route,global_route.tcl,6_cts.odb,$(SDC)))
 $(eval $(call stage,8_detail_route,detail_route.tcl,7_global_route.odb))
-$(eval $(call stage,9_eco,eco.tcl,8_detail_route.odb,$(SDC)))
+$(eval $(call stage,9_eco,eco.tcl,8_detail_route.odb,$(SDC) $(BUILD_DIR)/8_detail_route.spef))
+
+# The ECO reads parasitics extracted in a session of its own.
+$(BUILD_DIR)/8_detail_route.spef: $(BUILD_DIR)/8_detail_route.odb flow/extract.tcl
+	EXTRACT_DB=8_detail_route.odb $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/8_extract.log
+
+$(KEYS)/9_eco.key: $(BUILD_DIR)/8_detail_route.spef
 
 floorplan: $(BUILD_DIR)/3_pdn.odb
 
@@ -186,6 +192,31 @@ check-placed: ci-flow
 
 ci: model-test function ci-flow early check-placed
 
+# hand-off views: netlist, parasitics, abstract and mode constraints, then one timing model a corner, each corner in
+# an openroad session of its own
+VIEWS_DB ?= final.odb
+VIEWS_DIR := build/views
+VIEWS_OPENROAD := openroad -exit -no_init -threads 4
+
+.PHONY: views check-models
+
+$(KEYS)/views.key: $(BUILD_DIR)/$(VIEWS_DB) FORCE | $(KEYS)
+	@$(STAMP) $@ flow/views.tcl flow/views_lib.tcl constraints/icc_views.sdc $(COMMON) $(SDC) \
+	  $(BUILD_DIR)/$(VIEWS_DB) VIEWS_DB=$(VIEWS_DB)
+
+$(VIEWS_DIR)/icc_ff.lib: $(KEYS)/views.key | $(LOGS)
+	mkdir -p $(VIEWS_DIR)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+	for corner in ss tt ff; do \
+	  VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views_lib.tcl 2>&1 \
+	    | tee $(LOGS)/views_$$corner.log; \
+	done
+
+views: $(VIEWS_DIR)/icc_ff.lib
+
+check-models: views
+	VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit scripts/check_models.tcl 2>&1 | tee $(LOGS)/check_models.log
+
 # own checks of the final layout
 FINAL_DB := $(BUILD_DIR)/final.odb
 
@@ -215,7 +246,7 @@ check-link: $(FINAL_DB)
 
 checks:
 	status=0; \
-	for check in check-gds check-scan check-fourstate check-clock-tree check-vt check-layout check-link; do \
+	for check in check-gds check-scan check-fourstate check-clock-tree check-vt check-layout check-link check-models; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

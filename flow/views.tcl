@@ -44,6 +44,7 @@ if {$routed} {
 puts [format "parasitics %s in %.1f s" $source [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # netlist and abstract
+lappend fill_masters FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_L] $views_dir/icc.v
 write_abstract_lef -bloat_occupied_layers $views_dir/icc.lef
 

@@ -37,12 +37,21 @@ def main():
         problems.append(f"cells without layout: {', '.join(empty[:5])}")
 
     # signal vias on every routing layer
+    # The stream writer places each via as an instance of a via cell, so those cells are counted with the top's own
+    # shapes. Vias inside standard cells are not counted.
+    placed = {}
+    for inst in top.each_inst():
+        if inst.cell.name.startswith("VIA"):
+            placed[inst.cell_index] = placed.get(inst.cell_index, 0) + inst.size()
     for name, number in VIA_LAYERS.items():
         index = layout.find_layer(number, 0)
-        count = 0 if index is None else top.shapes(index).size()
+        count = 0
+        if index is not None:
+            count = top.shapes(index).size()
+            count += sum(layout.cell(cell).shapes(index).size() * times for cell, times in placed.items())
         print(f"{name} shapes        {count}")
         if count == 0:
-            problems.append(f"no {name} shapes in the top cell")
+            problems.append(f"no {name} shapes in the routing")
 
     # a label for every port
     labels = set()

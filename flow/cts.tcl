@@ -120,8 +120,10 @@ for {set round 0} {$round < 10} {incr round} {
       continue
     }
     set delay [expr {[arrival_at $output] - [arrival_at $input]}]
+    # Registers stay on their buffer's net, since one moved alone lengthens the net above it and slows its edges.
     foreach load [$downstream getITerms] {
-      if {![$load isInputSignal]} {
+      set master [[[$load getInst] getMaster] getName]
+      if {![$load isInputSignal] || !([string match BUF* $master] || [string match ICG* $master])} {
         continue
       }
       set below_insts {}

@@ -21,8 +21,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # M6 carries no power, so the video bus has a horizontal layer over the macros. M5 reaches M8 through via stacks,
-# whose cuts are spread to the deck's spacing.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# whose cuts are spread to the deck's spacing. Eight rows keep the stack's M6 and M7 pads at 600 nm, under the
+# deck's 640 nm limit on M6, with the V6 and V7 arrays alike so that M7 encloses every V7 cut.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # sram supply pins

@@ -152,7 +152,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
 
 $(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.25 IMAGE_WIRES=1 IMAGE_DB=final.odb IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 IMAGE_WIRES=1 IMAGE_DB=final.odb IMAGE_FILE=$@ \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
 
 check-gds: $(BUILD_DIR)/final.gds

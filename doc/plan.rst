@@ -289,11 +289,11 @@ Clock tree
 
 ``pix_clk`` enters at the middle of the west edge. The tree is built by OpenROAD's tree builder from SLVT buffers (BUFx4, BUFx8 and BUFx12, with a BUFx24 root) and is routed on M4 to M7. Its wires are estimated as M5 while it is built, because the platform's default clock wire has about 2.7 times M5's resistance. A BUFx24 beside the pin drives the wire to the root at the middle of the sinks, so that the port's driver sees one buffer.
 
-Each clock gate is moved to the middle of its registers before the tree is built, and the builder puts the gates on a tree of their own with a subtree below each. It pads short branches with delay buffers from its own estimates and overshoots on some. After the tree is built, a branch below a delay buffer is moved to the buffer's input when all its registers arrive more than 15 ps after the mean register arrival and would still arrive no more than 40 ps before it, and a delay buffer left without loads is removed.
+Each clock gate is moved to the middle of its registers before the tree is built, and the builder puts the gates on a tree of their own with a subtree below each. It pads short branches with delay buffers from its own estimates and overshoots on some. After the tree is built, a branch below a delay buffer (a buffer or clock gate with everything it drives) is moved to the buffer's input when all its registers arrive more than 15 ps after the mean register arrival and would still arrive no more than 40 ps before it, and a delay buffer left without loads is removed. Registers that a delay buffer drives directly stay on it, because one moved alone lengthens the net above and slows its edges.
 
 The builder would put the SRAMs on a macro tree clocked well before the registers, so their clock pins are disconnected before the tree is built. Each SRAM then gets a BUFx12 beside its clock pin, fed from the ungated tree net within 80 um whose arrival plus about 48 ps (the stage of that buffer and its wire) comes nearest to the mean register arrival.
 
-At the slow corner, with the 5% derates and the port's driving cell, the insertion delay of ``pix_clk`` must stay at or under 350 ps and its skew at or under 80 ps, over every register and SRAM clock pin. ``make check-clock-tree`` measures both on the extracted layout.
+At the slow corner, with the 5% derates and the port's driving cell, the insertion delay of ``pix_clk`` must stay at or under 350 ps and its skew at or under 80 ps, over every register and SRAM clock pin. ``make check-clock-tree`` measures both on the extracted layout. The slew at every clock pin must stay at or under 60 ps at the typical corner, which the sign-off command measures.
 
 ``ring_clk`` enters on the north edge and clocks only the ring node and chain 7, so it gets a small tree of its own. ``ring_clk_out`` is ``ring_clk`` passed through to the south edge, and the next copy's ring inputs are timed against it.
 
@@ -327,4 +327,4 @@ Each ``m_axis`` bit sits at exactly the height of its ``s_axis`` bit, on a pitch
 Power grid
 ----------
 
-The grid has followpin rails on M1 and M2, vertical M5 straps 0.12 um wide at a pitch of 5.4 um over the logic and over the SRAMs' M4 supply pins, and the block's supply pins as horizontal M8 and vertical M9 straps, 1.6 um wide at a pitch of 10.8 um from an offset of 2.0 um. The die's M8 and M9 grid must use that pitch and offset, so that a copy's pins land under the die's straps. M5 meets M8 through via stacks where they cross, with cuts spread to the rule's spacing. M6 carries no power and stays free for the bus over the macros. The static drop must stay under 3% of the supply on each rail, with 2.0 mW taken for each SRAM.
+The grid has followpin rails on M1 and M2, vertical M5 straps 0.12 um wide at a pitch of 5.4 um over the logic and over the SRAMs' M4 supply pins, and the block's supply pins as horizontal M8 and vertical M9 straps, 1.6 um wide at a pitch of 10.8 um from an offset of 2.0 um. The die's M8 and M9 grid must use that pitch and offset, so that a copy's pins land under the die's straps. M5 meets M8 through via stacks where they cross, with cuts spread to the rule's spacing and at most eight rows, so that the stacks' M6 pads stay under the 640 nm width limit of M6. M6 carries no power and stays free for the bus over the macros. The static drop must stay under 3% of the supply on each rail, with 2.0 mW taken for each SRAM.

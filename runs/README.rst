@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Slack is at the slow corner in ``func`` (scan flip-flops, clock gates, 5% derates, 25 ps of setup uncertainty). Before the clock tree, clocks are ideal. Area is the standard-cell and macro area as placed, taps included.
+Each row is a run of the flow that decided something. Setup slack is at the slow corner in ``func`` (scan flip-flops, clock gates, 5% derates, 25 ps of setup uncertainty), and hold slack is the worst of the slow and fast corners once the tree is built. Before the clock tree, clocks are ideal. Area is the standard-cell and macro area, taps included and fill left out. DRC counts the router's violations, and the sign-off deck's markers where it ran.
 
 .. list-table::
    :header-rows: 1
@@ -56,5 +56,29 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - not routed
      - 9,153
      - placement-blanking-compare.rst
+   * - R1
+     - before 82e2ad2
+     - detailed routing
+     - -32.1 (global route)
+     - -229.5 (global route)
+     - 5.5 (global route)
+     - 0
+     - 0 (router)
+     - not kept
+     - clock-tree-and-route.rst
+   * - R2
+     - f3c066c
+     - GDS and sign-off
+     - +3.2
+     - 0
+     - -1.9
+     - 0
+     - 0 (router), 231 (deck)
+     - 10,207
+     - first-full-pass.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
+
+The pictures in images/ are made by ``scripts/layout_image.tcl``: placed.png from the placed database of run P3, and
+routed.png (``make final``, build/flow/routed.png) from the routed database of run R2. runs/signoff.csv holds the
+figures that ``signoff run --record`` wrote for run R2.

@@ -154,6 +154,73 @@ for {set round 0} {$round < 10} {incr round} {
   estimate_parasitics -placement
 }
 
+# slow clock edges
+# A few nets inside the gated subtrees drive up to 22 registers spread wide enough that their routed edges missed
+# the clock slew limit. Such a net is split by location into two halves, the second driven by a copy of its buffer.
+# The tree builder's dummy loads (inverters that drive nothing) stay where they are.
+set slew_split 35.0
+for {set round 0} {$round < 3} {incr round} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match *INV* [$master getName]]} {
+        continue
+      }
+      if {![string match SDF* [$master getName]]} {
+        set loads {}
+        break
+      }
+      lappend loads $iterm
+      set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+    }
+    if {$driver eq "" || [llength $loads] < 4 || $worst <= $slew_split || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
+    set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -command [list apply {{axis a b} {
+      expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $loads]
+    set half [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name [string map {\\ "" . _ \[ _ \] _} [$net getName]]
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_split_${round}_$name]
+    set copy_net [odb::dbNet_create $block clock_split_net_${round}_$name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set x 0
+    set y 0
+    foreach iterm $half {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$x / [llength $half]}] [expr {$y / [llength $half]}]
+    $copy setPlacementStatus PLACED
+    puts [format "%s split, %d of %d registers moved, slew %.1f ps" [$net getName] [llength $half] [llength $loads] $worst]
+    incr split
+  }
+  if {!$split} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # SRAM clock pins on the register tree
 # Each SRAM gets a buffer of its own beside its clock pin. Its feed is the ungated tree net, within reach of the pin,
 # whose arrival plus the buffer's stage comes nearest to the mean arrival at the registers.

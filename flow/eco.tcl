@@ -99,10 +99,12 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $tie_loa
       error $message
     }
     foreach {-> pin} $pins {
-      set pin [string map {\\ ""} $pin]
       set slash [string last / $pin]
-      set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-      set net [$iterm getNet]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
       puts "eco: [$net getName] loses its wires for $pin"
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]

@@ -205,6 +205,7 @@ The first word of every run is a hop count, and the node rewrites it as it forwa
    * - 255
      - 255
      - executes the frame
+
 A frame that returns from the end of a chain with a count below 254 found no node.
 
 Execution

@@ -187,7 +187,7 @@ Hue is hexagonal, in 1536 steps per turn (six sectors of 256), taken from the gr
 
 Here q = min(255, floor(256 * (mid - min) / (max - min))), the 8 quotient bits of a restoring divider. A grey pixel (max = min) has no hue, and every key is 0.
 
-For vector i with center C[i] (11 bits), width W[i] (8 bits), softness S[i] (8 bits) and signed 8-bit offsets O[i][c]:
+For vector i with center C[i] (11 bits), width W[i] (8 bits), softness S[i] (8 bits) and signed 8-bit offsets O[i][c]::
 
     d0     = abs(H - C[i])
     dist   = min(d0, abs(1536 - d0))
@@ -328,3 +328,8 @@ Power grid
 ----------
 
 The grid has followpin rails on M1 and M2, vertical M5 straps 0.12 um wide at a pitch of 5.4 um over the logic and over the SRAMs' M4 supply pins, and the block's supply pins as horizontal M8 and vertical M9 straps, 1.6 um wide at a pitch of 10.8 um from an offset of 2.0 um. The die's M8 and M9 grid must use that pitch and offset, so that a copy's pins land under the die's straps. M5 meets M8 through via stacks where they cross, with cuts spread to the rule's spacing and at most eight rows, so that the stacks' M6 pads stay under the 640 nm width limit of M6. M6 carries no power and stays free for the bus over the macros. The static drop must stay under 3% of the supply on each rail, with 2.0 mW taken for each SRAM.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 82e2ad2, whose last change registered the table stages' blanking comparison for placement timing. The outline is fixed with it: the die is 248.4 by 99.36 um (24,681 um2) and the core 244.08 by 95.04 um (23,197 um2), from 54% utilization at 5:2, and the sign-off configuration holds the die area to that figure. A later RTL change needs a reason from a report, a review or a failing test.

@@ -76,9 +76,19 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - 0 (router), 231 (deck)
      - 10,207
      - first-full-pass.rst
+   * - R3
+     - 935bb46
+     - GDS and sign-off
+     - +0.2
+     - 0
+     - 7.1
+     - 0
+     - 0 (router), 0 (deck, 50 of 250 windows)
+     - 10,207
+     - second-full-pass.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
 
 The pictures in images/ are made by ``scripts/layout_image.tcl``: placed.png from the placed database of run P3, and
-routed.png (``make final``, build/flow/routed.png) from the routed database of run R2. runs/signoff.csv holds the
-figures that ``signoff run --record`` wrote for run R2.
+routed.png (``make final``, build/flow/routed.png) from the routed database of run R3. runs/signoff.csv holds the
+figures that ``signoff run --record`` wrote for run R3.

@@ -117,7 +117,7 @@ ECO
 ---
 
 The ECO stage (``flow/eco.tcl``) repairs on the routed database at both corners with extracted parasitics, lets only
-new and resized cells move, takes the wires off the nets whose pins changed and routes again. Its first two attempts
+new and resized cells move, takes the wires off the nets whose pins changed and routes again. All three attempts
 failed:
 
 .. list-table::
@@ -132,10 +132,13 @@ failed:
    * - SPEF from a session of its own
      - 18 hold buffers
      - 557, 542 violations, then DRT-1231 on ``u_gain.coefficient[1].value[13]$_DFF_P_/SE``, about 40 minutes in
+   * - Tie cells by load and a retry on DRT-1231
+     - 14 tie cells, 19 hold buffers, 19 nets rewired
+     - 560, 542 violations, then DRT-1231 on the same pin; the retry found no instance for the pin's name
 
 OpenRCX rewrites the wires it extracts, so the SPEF is now written by ``flow/extract.tcl`` in a session of its own.
-The third attempt also gives each constant input its own tie cell (14) and, on DRT-1231, takes the wires off the net
-of the named pin and routes again.
+The retry had stripped the escapes from the reported pin name, which the database keeps; commit 935bb46 looks the
+name up as reported. The retry has not yet run through the router.
 
 Not checked
 -----------

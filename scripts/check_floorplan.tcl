@@ -364,32 +364,6 @@ proc clock_root {iterm} {
   return ""
 }
 
-# the clock port behind a clock pin, through the tree's buffers and gates
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq ""} {
-      break
-    }
-    set master [[$driver getMaster] getName]
-    set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
-    if {![string match BUF* $master] && ![string match ICG* $master]} {
-      break
-    }
-    set net [[$driver findITerm $input] getNet]
-  }
-  return ""
-}
-
 set problems {}
 set on_chain [dict create]
 set lengths {}
@@ -409,8 +383,8 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     if {[string match DLL* $master]} {
       expect {$master eq $lockup_master} "chain $chain ends in $master"
       expect {$last ne "" && ![string match *_sync.first_stage* [$last getName]]} "chain $chain ends on [expr {$last eq {} ? {nothing} : [$last getName]}]"
-      set latch_clock [clock_port [$inst findITerm CLK]]
-      expect {$last eq "" || ($latch_clock ne "" && $latch_clock eq [clock_port [$last findITerm CLK]])} "chain $chain lockup latch is not on the clock of its last flip-flop"
+      set latch_clock [clock_root [$inst findITerm CLK]]
+      expect {$last eq "" || ($latch_clock ne "" && $latch_clock eq [clock_root [$last findITerm CLK]])} "chain $chain lockup latch is not on the clock of its last flip-flop"
       expect {[reaches_port [[$inst findITerm Q] getNet] "scan_out\[$chain\]"]} "chain $chain lockup latch does not drive scan_out\[$chain\]"
       break
     }

@@ -71,8 +71,12 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
 proc arrival_at {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+  return [get_property [sta_pin $iterm] arrival_max_rise]
 }
 
 proc arrivals_below {iterm} {
@@ -182,7 +186,7 @@ for {set round 0} {$round < 3} {incr round} {
         break
       }
       lappend loads $iterm
-      set worst [expr {max($worst, [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+      set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}]
     }
     if {$driver eq "" || [llength $loads] < 4 || $worst <= $slew_split || ![string match BUF* [[$driver getMaster] getName]]} {
       continue
@@ -280,7 +284,7 @@ foreach {sram root} $sram_clocks {
       if {$distance > $sram_reach} {
         continue
       }
-      set arrival [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      set arrival [arrival_at $iterm]
       set error [expr {abs($arrival + $sram_stage_delay + $sram_wire_delay * $distance - $target)}]
       if {$best eq "" || $error < $best_error} {
         set best $net

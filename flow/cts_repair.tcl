@@ -13,7 +13,7 @@ report_clock_skew -setup -digits 1
 # repair at both corners
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -45,7 +45,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0 || $tie_loa
   global_route -start_incremental
   repair_tie_fanout -separation 1.0 $tie_low_master/L
   repair_timing -setup -setup_margin 0 -repair_tns 100
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
 
   set locked {}
   foreach inst [$block getInsts] {

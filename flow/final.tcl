@@ -2,8 +2,6 @@ source flow/open.tcl
 open_design 9_eco.odb
 
 # fill
-# Rows beside SLVT cells take the SLVT fillers, whose implant matches.
-lappend fill_masters FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 filler_placement $fill_masters
 global_connect
 check_placement -verbose

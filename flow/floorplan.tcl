@@ -28,15 +28,7 @@ foreach inst [$block getInsts] {
 }
 set placed_area [expr {$cell_area + $scan_area + $macro_area}]
 
-# outline at the aspect ratio, rounded up to whole rows and sites
-set ratio [expr {double($aspect_width) / $aspect_height}]
-set core_target [expr {$placed_area / $core_utilization}]
-set b [expr {2.0 * $core_margin * ($ratio + 1.0)}]
-set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
-set height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-set steps [expr {int(ceil($height / $outline_step - 1e-9))}]
-set die_height [expr {$steps * $outline_step}]
-set die_width [expr {$die_height * $aspect_width / $aspect_height}]
+# outline
 set core_width [expr {$die_width - 2.0 * $core_margin}]
 set core_height [expr {$die_height - 2.0 * $core_margin}]
 
@@ -52,7 +44,7 @@ puts $report [format "flip-flops to swap       %d" $flops]
 puts $report [format "cell area                %.1f um2" $cell_area]
 puts $report [format "scan twin extra area     %.1f um2" $scan_area]
 puts $report [format "macro area               %.1f um2" $macro_area]
-puts $report [format "core area needed         %.1f um2 at %.0f%%" $core_target [expr {100 * $core_utilization}]]
+puts $report [format "core area at %.0f%%        %.1f um2" [expr {100 * $target_utilization}] [expr {$placed_area / $target_utilization}]]
 puts $report [format "die                      %.3f x %.3f um" $die_width $die_height]
 puts $report [format "core                     %.3f x %.3f um" $core_width $core_height]
 puts $report [format "utilization at start     %.1f%%" [expr {100.0 * $placed_area / ($core_width * $core_height)}]]

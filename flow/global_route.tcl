@@ -16,7 +16,7 @@ global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbos
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repaired.rpt

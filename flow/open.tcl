@@ -49,6 +49,23 @@ proc read_flow_constraints {} {
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
 
+proc is_routed {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The delay cells sit in the platform's dont-use list with every other weak cell.
+proc repair_hold {margin} {
+  global hold_cells
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $hold_cells
+}
+
 proc save_design {name} {
   global build_dir
   write_db $build_dir/$name

@@ -10,13 +10,7 @@ set block [ord::get_db_block]
 # Clocks are propagated from the clock tree on, and the constraints then measure the port budgets from the mean
 # arrival at the registers, so the parasitics come first.
 set ::clock_tree_built [regexp {^([6-9]_|final)} $::env(TIMING_DB)]
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+set routed [is_routed]
 # Extraction annotates nothing by itself, so its SPEF is read back.
 if {$routed} {
   file mkdir $build_dir/tmp

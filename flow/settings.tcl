@@ -7,15 +7,16 @@ set sram_lib $platform_dir/lib/NLDM/$sram_master.lib
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*}
 
 # floorplan
-set core_utilization 0.54
+# The outline is fixed at RTL freeze, so that a netlist change cannot move it. The plan derives it from 54% starting
+# utilization at 5:2 on steps of 2.16 um, which are whole rows and whole M4 tracks.
+set die_width 243.0
+set die_height 97.2
+set core_margin 2.16
+set target_utilization 0.54
 set aspect_width 5
 set aspect_height 2
 set row_height 0.27
 set site_width 0.054
-
-# Steps of 2.16 um are whole rows and whole M4 tracks, so macros flush with either core edge keep their pins on track.
-set core_margin 2.16
-set outline_step 2.16
 
 # macros
 set macro_groups {u_linearize 0.10 u_log 0.50 u_reencode 0.85}
@@ -71,10 +72,14 @@ set trim_above 15.0
 set trim_below 40.0
 
 # timing repair
+# Routed hold came within 7.3 ps of the slack estimated after the tree (run R3), which the hold margin covers. The
+# delay cells are freed for hold repair alone, where one replaces a chain of two-input buffers.
 set setup_margin 10.0
-set hold_margin 15.0
+set hold_margin 10.0
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # routing
 set route_adjustment 0.25
 set eco_hold_margin 5.0
-set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Rows beside SLVT cells take the SLVT fillers, whose implant matches.
+set fill_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

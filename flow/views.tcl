@@ -20,13 +20,7 @@ foreach net [$block getNets] {
 }
 
 # parasitics
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+set routed [is_routed]
 set start [clock milliseconds]
 if {$routed} {
   define_process_corner -ext_model_index 0 X
@@ -44,7 +38,6 @@ if {$routed} {
 puts [format "parasitics %s in %.1f s" $source [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 # netlist and abstract
-lappend fill_masters FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_L] $views_dir/icc.v
 write_abstract_lef -bloat_occupied_layers $views_dir/icc.lef
 

@@ -9,13 +9,7 @@ foreach {name variable} {CHECK_INSERTION_LIMIT insertion_limit CHECK_SKEW_LIMIT 
 }
 
 # A routed database is extracted, any other is estimated from placement.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
+set routed [is_routed]
 set ::clock_tree_built 1
 if {$routed} {
   file mkdir $build_dir/tmp

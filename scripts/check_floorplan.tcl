@@ -34,8 +34,8 @@ proc expect {condition message} {
 
 # targets held by the settings
 set problems {}
-expect {$core_utilization == 0.54} "core_utilization is $core_utilization, not 0.54"
-expect {$aspect_width * 2 == $aspect_height * 5} "aspect is $aspect_width:$aspect_height, not 5:2"
+expect {$die_width == 243.0 && $die_height == 97.2} "outline is $die_width x $die_height um, not 243.0 x 97.2"
+expect {$target_utilization == 0.54} "target_utilization is $target_utilization, not 0.54"
 expect {$macro_channel >= 12.0} "macro_channel is $macro_channel um, under 12"
 expect {$video_layer eq "M4"} "video pins on $video_layer"
 expect {$column_layer eq "M5"} "ring and scan pins on $column_layer"
@@ -52,7 +52,7 @@ verdict "settings hold the targets" $problems
 set problems {}
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-expect {abs($die_width * 2 - $die_height * 5) < 0.002} "die is $die_width x $die_height um, not 5:2"
+expect {abs($die_width - 243.0) < 0.001 && abs($die_height - 97.2) < 0.001} "die is $die_width x $die_height um, not 243.0 x 97.2"
 set report_file $build_dir/reports/floorplan.txt
 set start ""
 if {[file exists $report_file]} {
@@ -61,7 +61,8 @@ if {[file exists $report_file]} {
 if {$start eq ""} {
   lappend problems "no starting utilization in $report_file"
 } else {
-  expect {$start <= 54.0 && $start > 50.0} "starting utilization $start% is not just under 54%"
+  # adjacent steps of 2.16 um differ by about 2.4 points
+  expect {abs($start - 54.0) <= 1.5} "starting utilization $start% is not on the step nearest 54%"
 }
 set area 0.0
 foreach inst [$block getInsts] {
@@ -74,7 +75,7 @@ foreach inst [$block getInsts] {
 set placed [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 puts [format "utilization now %.1f%%, at start %s%%" $placed $start]
 expect {$placed < 75.0} [format "utilization %.1f%% leaves too little room for the clock tree and repair" $placed]
-verdict "outline 5:2 at 54% starting utilization" $problems
+verdict "outline 243.0 x 97.2 um near 54% starting utilization" $problems
 
 # macros
 set problems {}

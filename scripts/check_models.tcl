@@ -267,8 +267,8 @@ if {![dict exists $pins pix_clk]} {
 }
 
 # outline and supplies
-if {abs($width * $aspect_height - $height * $aspect_width) > $outline_step * $aspect_height} {
-  fail [format "outline %.2f by %.2f um is not %d:%d" $width $height $aspect_width $aspect_height]
+if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
+  fail [format "outline %.3f by %.3f um is not %.3f by %.3f" $width $height $die_width $die_height]
 }
 foreach supply {VDD VSS} {
   if {![dict exists $bodies $supply]} {

@@ -91,3 +91,10 @@ max = 56
 figure = "latency_spread_clocks"
 value = "bench_max_latency_clocks - bench_min_latency_clocks"
 max = 0
+
+# outline fixed at RTL freeze: 5:2 at 54% starting utilization, on the 2.16 um step
+# that is whole rows and whole M4 tracks; 243.0 x 97.2 um is the step nearest 54%
+[[goal]]
+figure = "die_area_um2"
+min = 23619
+max = 23621

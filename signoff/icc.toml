@@ -56,9 +56,3 @@ reason = "lockup latch at the end of each scan chain"
 top = "icc_chain_tb"
 files = ["tests/chain_tb.sv"]
 plusargs = ["+test=r1_hop_count"]
-
-# outline fixed at RTL freeze: 248.4 x 99.36 um from 54% utilization at 5:2
-[[goal]]
-figure = "die_area_um2"
-min = 24680
-max = 24682

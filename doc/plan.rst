@@ -333,3 +333,5 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 82e2ad2, whose last change registered the table stages' blanking comparison for placement timing. The outline is fixed with it: the die is 248.4 by 99.36 um (24,681 um2) and the core 244.08 by 95.04 um (23,197 um2), from 54% utilization at 5:2, and the sign-off configuration holds the die area to that figure. A later RTL change needs a reason from a report, a review or a failing test.
+
+After the freeze, the tie repair at placement showed 14 registers whose inputs are tied to zero, so they were removed from the RTL with the function unchanged. They were the three low bits of each aligned base in linearize, and in grade two Booth digit select bits that are never set and bit 28 of each carry row of the saturation products, whose sum stays below 2^28.

@@ -24,8 +24,9 @@ module icc_grade (
   output logic [31:0] rsp_data
 );
 
-  localparam int PRODUCT_WIDTH = 30;
-  localparam int LUMA_WIDTH    = 28;
+  localparam int PRODUCT_WIDTH    = 30;
+  localparam int LUMA_WIDTH       = 28;
+  localparam int SATURATION_WIDTH = 28;
 
   // stage markers
   logic [6:1] valid;
@@ -222,6 +223,9 @@ module icc_grade (
   logic               balance_swap_clk;
   logic [11:0]        saturation_active;
   logic [6:0]         balance_negative;
+  logic [2:0]         first_select;
+  logic [5:1][3:0]    middle_select;
+  logic               last_select;
   logic [6:0][3:0]    digit_select;
 
   assign balance      = 13'sd1024 - signed'({1'b0, saturation_shadow});
@@ -261,9 +265,17 @@ module icc_grade (
     balance_negative  <= rst ? 7'd0 : digit_negative;
   end
 
+  // select bits that are never set are not stored, since digit 0 rests on the
+  // appended zero and is never +2Y, and digit 6 is only 0 or -Y as b is at most 1024
   always_ff @(posedge balance_swap_clk) begin
-    digit_select <= rst ? '0 : digit_select_next;
+    first_select  <= rst ? '0 : {digit_select_next[0][3:2], digit_select_next[0][0]};
+    middle_select <= rst ? '0 : digit_select_next[5:1];
+    last_select   <= rst ? 1'b0 : digit_select_next[6][2];
   end
+
+  assign digit_select[0]   = {first_select[2:1], 1'b0, first_select[0]};
+  assign digit_select[5:1] = middle_select;
+  assign digit_select[6]   = {1'b0, last_select, 2'b00};
 
   // stage 1: slope and offset partial products
   logic [2:0][11:0]                  slope;
@@ -370,39 +382,40 @@ module icc_grade (
   end
 
   // stage 4: luma rounding and saturation products
-  logic [LUMA_WIDTH-1:0]              luma_total;
-  logic                               luma_tie;
-  logic [15:0]                        luma_code;
-  logic [15:0]                        luma_code_next;
-  logic [PRODUCT_WIDTH-1:0]           correction;
-  logic [2:0][1:0][PRODUCT_WIDTH-1:0] saturated;
-  logic [2:0][1:0][PRODUCT_WIDTH-1:0] saturated_next;
+  logic [LUMA_WIDTH-1:0]                 luma_total;
+  logic                                  luma_tie;
+  logic [15:0]                           luma_code;
+  logic [15:0]                           luma_code_next;
+  logic [SATURATION_WIDTH-1:0]           correction;
+  logic [2:0][1:0][SATURATION_WIDTH-1:0] saturated;
+  logic [2:0][1:0][SATURATION_WIDTH-1:0] saturated_next;
 
   assign luma_total     = luma[0] + luma[1];
   assign luma_tie       = luma_total[11:0] == 12'd0;
   assign luma_code_next = {luma_total[27:13], luma_total[12] & ~luma_tie};
 
   // a * u plus the rounding half and the +1 of each negative digit of b
+  // both carry-save rows are kept in 28 bits, since a * u and the correction stay below 2^28
   always_comb begin
-    correction = PRODUCT_WIDTH'(512);
+    correction = SATURATION_WIDTH'(512);
     for (int j = 0; j < 7; j++) begin
-      correction = correction | (PRODUCT_WIDTH'(balance_negative[j]) << (2 * j));
+      correction = correction | (SATURATION_WIDTH'(balance_negative[j]) << (2 * j));
     end
   end
 
   for (genvar c = 0; c < 3; c++) begin : g_saturate
-    logic [12:0][PRODUCT_WIDTH-1:0] rows;
+    logic [12:0][SATURATION_WIDTH-1:0] rows;
 
     always_comb begin
       for (int j = 0; j < 12; j++) begin
-        rows[j] = saturation_active[j] ? PRODUCT_WIDTH'(graded_held[c]) << j : '0;
+        rows[j] = saturation_active[j] ? SATURATION_WIDTH'(graded_held[c]) << j : '0;
       end
       rows[12] = correction;
     end
 
     icc_grade_compressor #(
       .ROWS  (13),
-      .WIDTH (PRODUCT_WIDTH)
+      .WIDTH (SATURATION_WIDTH)
     ) u_compressor (
       .rows    (rows),
       .reduced (saturated_next[c])
@@ -445,8 +458,8 @@ module icc_grade (
       for (int j = 0; j < 7; j++) begin
         rows[j] = balance_rows[j];
       end
-      rows[7] = saturated[c][0];
-      rows[8] = saturated[c][1];
+      rows[7] = PRODUCT_WIDTH'(saturated[c][0]);
+      rows[8] = PRODUCT_WIDTH'(saturated[c][1]);
     end
 
     icc_grade_compressor #(

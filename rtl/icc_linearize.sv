@@ -168,17 +168,22 @@ module icc_linearize (
     end
 
     // align to 28 fraction bits
-    logic [44:0] base_magnitude;
+    // the register holds the base from bit 3 up, since the base is shifted by at least three places
+    logic [44:3] base_aligned;
     logic [44:0] product_magnitude;
     logic        aligned_base_sign;
     logic        aligned_product_sign;
 
     always_ff @(posedge stage_clk[4]) begin
-      base_magnitude       <= 45'(base_significand) << (6'(base_shift) + 6'd3);
+      base_aligned         <= 42'(base_significand) << base_shift;
       product_magnitude    <= 45'(product_significand) << (product_shift - 5'd1);
       aligned_base_sign    <= base_sign;
       aligned_product_sign <= product_sign;
     end
+
+    logic [44:0] base_magnitude;
+
+    assign base_magnitude = {base_aligned, 3'b000};
 
     // signed sum
     logic        subtract;

@@ -295,12 +295,14 @@ The builder would put the SRAMs on a macro tree clocked well before the register
 
 At the slow corner, with the 5% derates and the port's driving cell, the insertion delay of ``pix_clk`` must stay at or under 350 ps and its skew at or under 80 ps, over every register and SRAM clock pin. ``make check-clock-tree`` measures both on the extracted layout. The slew at every clock pin must stay at or under 60 ps at the typical corner, which the sign-off command measures.
 
+Repair after the tree and after global routing works to 10 ps of setup margin and 10 ps of hold margin, on top of the uncertainty that the limits set. In run R3, with a 15 ps margin, the worst routed hold slack was 7.1 ps, and no endpoint estimated under 20 ps after the tree lost more than 12 ps by routing. A 10 ps margin can therefore leave a few endpoints a few picoseconds short, which the ECO stage repairs on the routed database. Hold repair alone may use the HB delay cells, which the platform's dont-use list otherwise bars with every weak cell, because one delay cell replaces a chain of two-input buffers.
+
 ``ring_clk`` enters on the north edge and clocks only the ring node and chain 7, so it gets a small tree of its own. ``ring_clk_out`` is ``ring_clk`` passed through to the south edge, and the next copy's ring inputs are timed against it.
 
 Floorplan
 ---------
 
-The outline is derived from the synthesized netlist. In run P3 the standard cells cover 8,343 um2 at synthesis, the scan twins add 553 um2 and the nine SRAMs (``fakeram7_256x32``, 8.36 by 42.0 um) 3,160 um2. At 54% that needs a core of 22,327 um2, which at 5:2 is 94.5 um high. The die is rounded up to whole steps of 2.16 um, which are whole rows and whole M4 tracks, with a margin of 2.16 um on every side. The die is 248.4 by 99.36 um and the core 244.08 by 95.04 um, so the starting utilization is 52.0%.
+The outline is fixed at RTL freeze and stands in the flow settings as numbers, so that a netlist change cannot move it. It is derived from the synthesized netlist of the frozen RTL (run R4). The standard cells cover 8,292 um2, the scan twins add 552 um2 and the nine SRAMs (``fakeram7_256x32``, 8.36 by 42.0 um) 3,160 um2, which at 54% needs a core of 22,231 um2. The outline keeps 5:2 and a margin of 2.16 um on every side, and its height moves in steps of 2.16 um, which are whole rows and whole M4 tracks. The step nearest 54% is a die of 243.0 by 97.2 um (23,620 um2) with a core of 238.68 by 92.88 um (22,169 um2), which starts at 54.2%. The steps on either side start at 51.7% (99.36 um) and 56.7% (95.04 um).
 
 .. list-table::
    :header-rows: 1
@@ -332,6 +334,6 @@ The grid has followpin rails on M1 and M2, vertical M5 straps 0.12 um wide at a 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 82e2ad2, whose last change registered the table stages' blanking comparison for placement timing. The outline is fixed with it: the die is 248.4 by 99.36 um (24,681 um2) and the core 244.08 by 95.04 um (23,197 um2), from 54% utilization at 5:2, and the sign-off configuration holds the die area to that figure. A later RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 82e2ad2, whose last change registered the table stages' blanking comparison for placement timing. The outline is fixed with it at 243.0 by 97.2 um, and the sign-off limits hold the die area to that figure. A later RTL change needs a reason from a report, a review or a failing test.
 
 After the freeze, the tie repair at placement showed 14 registers whose inputs are tied to zero, so they were removed from the RTL with the function unchanged. They were the three low bits of each aligned base in linearize, and in grade two Booth digit select bits that are never set and bit 28 of each carry row of the saturation products, whose sum stays below 2^28.

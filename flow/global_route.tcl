@@ -14,10 +14,18 @@ global_route -congestion_report_file $build_dir/reports/7_congestion.rpt -verbos
 
 # repair on routed estimates
 estimate_parasitics -global_routing
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# Nets that the repair made or moved are estimated until they are routed, and rerouted they read up to 40 ps worse
+# on a broadcast valid's buffer tree. The setup repair runs once more on the new routes.
+estimate_parasitics -global_routing
 global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/7_congestion_repaired.rpt
 check_placement -verbose

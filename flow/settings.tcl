@@ -72,8 +72,8 @@ set trim_above 15.0
 set trim_below 40.0
 
 # timing repair
-# Routed hold came within 7.3 ps of the slack estimated after the tree (run R3), which the hold margin covers. The
-# delay cells are freed for hold repair alone, where one replaces a chain of two-input buffers.
+# With a 15 ps hold margin, run R3 routed at 7.1 ps of hold, so 10 ps leaves at most a few endpoints to the ECO stage.
+# The delay cells are freed for hold repair alone, where one replaces a chain of two-input buffers.
 set setup_margin 10.0
 set hold_margin 10.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

@@ -195,21 +195,29 @@ check-placed: ci-flow
 
 ci: model-test function ci-flow early check-placed
 
-# hand-off views: netlist, parasitics, abstract and mode constraints, then one timing model a corner, each corner in
-# an openroad session of its own
+# hand-off views: netlist, parasitics, abstract and layout, then the constraints of each mode and one timing model a
+# corner, each in an openroad process of its own
 VIEWS_DB ?= final.odb
-VIEWS_DIR := build/views
+VIEWS_GDS ?= $(BUILD_DIR)/$(VIEWS_DB:.odb=.gds)
+VIEWS_DIR ?= build/views
 VIEWS_OPENROAD := openroad -exit -no_init -threads 4
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
-.PHONY: views check-models
+.PHONY: views check-models check-pins
 
-$(KEYS)/views.key: $(BUILD_DIR)/$(VIEWS_DB) FORCE | $(KEYS)
-	@$(STAMP) $@ flow/views.tcl flow/views_lib.tcl constraints/icc_views.sdc $(COMMON) $(SDC) \
-	  $(BUILD_DIR)/$(VIEWS_DB) VIEWS_DB=$(VIEWS_DB)
+$(KEYS)/views.key: $(BUILD_DIR)/$(VIEWS_DB) $(VIEWS_GDS) FORCE | $(KEYS)
+	@$(STAMP) $@ flow/views.tcl flow/views_sdc.tcl flow/views_lib.tcl constraints/icc_views.sdc $(COMMON) $(SDC) \
+	  $(BUILD_DIR)/$(VIEWS_DB) $(VIEWS_GDS) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
 
 $(VIEWS_DIR)/icc_ff.lib: $(KEYS)/views.key | $(LOGS)
+	rm -rf $(VIEWS_DIR)
 	mkdir -p $(VIEWS_DIR)
 	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
+	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_DIR)/icc.gds)
+	for mode in func shift; do \
+	  VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode $(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 \
+	    | tee $(LOGS)/views_$$mode.log; \
+	done
 	for corner in ss tt ff; do \
 	  VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views_lib.tcl 2>&1 \
 	    | tee $(LOGS)/views_$$corner.log; \
@@ -219,6 +227,9 @@ views: $(VIEWS_DIR)/icc_ff.lib
 
 check-models: views
 	VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit scripts/check_models.tcl 2>&1 | tee $(LOGS)/check_models.log
+
+check-pins: views
+	$(PYTHON) scripts/check_pins.py $(VIEWS_DIR)/icc.lef $(VIEWS_DIR)/icc.v $(TECH_LEF) 2>&1 | tee $(LOGS)/check_pins.log
 
 # own checks of the final layout
 FINAL_DB := $(BUILD_DIR)/final.odb
@@ -249,7 +260,8 @@ check-link: $(FINAL_DB)
 
 checks:
 	status=0; \
-	for check in check-gds check-scan check-fourstate check-clock-tree check-vt check-layout check-link check-models; do \
+	for check in check-gds check-scan check-fourstate check-clock-tree check-vt check-layout check-link check-models \
+	  check-pins; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -5,10 +5,10 @@ if {[info exists ::env(VIEWS_DIR)]} {
   set views_dir $::env(VIEWS_DIR)
 }
 
-# Only this corner's Liberty is loaded. With several corners in one session every model got the slow corner's
+# Only this corner's Liberty is loaded. With several corners in one process every model got the slow corner's
 # clock-to-output.
 open_design $::env(VIEWS_DB) [list $corner [string toupper $corner]]
-read_spef $views_dir/icc.spef
+read_spef $views_dir/icc_$corner.spef
 read_sdc constraints/icc_views.sdc
 set_propagated_clock [all_clocks]
 
@@ -50,6 +50,17 @@ proc group_attribute {group name} {
   return $value
 }
 
+proc set_table {group table values} {
+  set pattern [format {%s\(\w+\) \{[^\}]*values\("([^"]*)"\)} $table]
+  if {![regexp -indices $pattern $group -> span]} {
+    error "timing group has no $table table"
+  }
+  if {[llength [split [string range $group {*}$span] ,]] != [llength $values]} {
+    error "the $table table has another size than its template"
+  }
+  return [string replace $group {*}$span [join $values ,]]
+}
+
 proc shift_table {group table delta} {
   set pattern [format {%s\(\w+\) \{[^\}]*values\("([^"]*)"\)} $table]
   if {![regexp -indices $pattern $group -> span]} {
@@ -76,7 +87,8 @@ foreach {edge table} {rising_edge cell_rise rising_edge rise_transition falling_
   }
   append tables "        $found\n"
 }
-set arc "    pin(\"ring_clk_out\") {\n      direction : output;\n      capacitance : 0.0000;\n      timing() {\n"
+set capacitance [group_attribute [string range $text {*}$span] capacitance]
+set arc "    pin(\"ring_clk_out\") {\n      direction : output;\n      capacitance : $capacitance;\n      timing() {\n"
 append arc "        related_pin : \"ring_clk\";\n        timing_sense : positive_unate;\n        timing_type : combinational;\n"
 append arc "$tables      }\n    }\n"
 set text [string replace $text {*}$span "\n$arc"]
@@ -85,6 +97,38 @@ set text [string replace $text {*}$span "\n$arc"]
 unset_timing_derate
 set_load 0 [all_outputs]
 report_worst_slack -max
+
+# clock insertion
+# Registers and SRAMs count as sinks, clock gates do not. The figures go into the latency file, one line for each
+# clock and corner.
+set lines {}
+foreach clock {pix_clk ring_clk} {
+  set arrivals {}
+  foreach pin [get_pins [all_registers -clock $clock -clock_pins]] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $cell] && $cell ne $sram_master} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {$clock eq "pix_clk"} {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "name == clk"] {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals] || [lsearch -not -regexp $arrivals {^-?[\d.]+$}] >= 0} {
+    error "$clock reaches a sink without an arrival"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lappend lines [format "insertion     %-8s %s  mean %.1f ps, %.1f to %.1f ps over %d sinks" $clock $corner $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+set latency_file $views_dir/icc_latency.txt
+set channel [open $latency_file]
+set kept [lsearch -all -inline -not -regexp [split [string trimright [read $channel]] \n] "^insertion +\\S+ +$corner "]
+close $channel
+set channel [open $latency_file w]
+puts $channel [join [concat $kept $lines] \n]
+close $channel
 
 set clock_ports {}
 foreach clock [all_clocks] {
@@ -203,6 +247,57 @@ foreach port $reset_inputs {
   }
   set text [string replace $text {*}$span [string map [list $group $fixed] $block]]
 }
+
+# output slews
+# The model writer takes each output slew from the driving cell's table at a lumped load, which came out 11 ps low on
+# the longest video nets. The transition tables are measured again on the netlist at each load of the template, less
+# the capacitance of the model's pin, with the late slew for the late arcs and the early slew for the early ones.
+# OpenSTA keeps a net's reduced parasitics when its load changes, so the port nets' parasitics are read again after
+# each change.
+if {![regexp {lu_table_template\(\w+\) \{[^\}]*index_1\("([^"]*)"\)} $text -> loads]} {
+  error "$file has no table template"
+}
+set start [clock milliseconds]
+set port_spef $build_dir/tmp/views/ports.spef
+set slews {}
+foreach load [split $loads ,] {
+  foreach port [all_outputs] {
+    set capacitance [group_attribute [string range $text {*}[pin_span $text [get_full_name $port]]] capacitance]
+    set_load [expr {max(0.0, $load - $capacitance)}] $port
+  }
+  read_spef $port_spef
+  sta::worst_slack_cmd max
+  foreach port [all_outputs] {
+    set pin [sta::get_port_pin $port]
+    foreach side {max min} {
+      foreach rf {rise fall} {
+        dict lappend slews [list [get_full_name $port] $side $rf] [get_property $pin slew_${side}_$rf]
+      }
+    }
+  }
+}
+set measured 0
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  set span [pin_span $text $name]
+  set block [string range $text {*}$span]
+  foreach group [timing_groups $block] {
+    set side [expr {[group_attribute $group sdf_cond] eq "early" ? "min" : "max"}]
+    set fixed $group
+    foreach rf {rise fall} {
+      set values [dict get $slews [list $name $side $rf]]
+      if {[lsearch -not -regexp $values {^[\d.]+$}] >= 0} {
+        error "$name has no $side $rf slew at every load"
+      }
+      set fixed [set_table $fixed ${rf}_transition [lmap value $values {format %.5f $value}]]
+    }
+    set block [string map [list $group $fixed] $block]
+    incr measured
+  }
+  set text [string replace $text {*}$span $block]
+}
+puts [format "transition tables measured on %d arcs in %.1f s" $measured \
+  [expr {([clock milliseconds] - $start) / 1000.0}]]
 
 set channel [open $file w]
 puts -nonewline $channel $text

@@ -8,7 +8,12 @@ if {[info exists ::env(CHECK_CORNERS)]} {
   set corners $::env(CHECK_CORNERS)
 }
 set limit 10.0
-set figures {arrival_max arrival_min required_max required_min}
+set figures {}
+foreach figure {arrival_max arrival_min required_max required_min slew_max slew_min} {
+  foreach edge {rise fall} {
+    lappend figures ${figure}_$edge
+  }
+}
 
 # The top's ports, bit by bit, as {name direction}, from the declarations of the netlist's icc module.
 proc netlist_ports {file} {
@@ -34,7 +39,7 @@ proc netlist_ports {file} {
   return $ports
 }
 
-# One corner and one side in a session of its own, because the model and the netlist share the name icc.
+# One corner and one side in a process of its own, because the model and the netlist share the name icc.
 if {[info exists ::env(CHECK_SIDE)]} {
   set corner $::env(CHECK_CORNER)
   set side $::env(CHECK_SIDE)
@@ -52,7 +57,7 @@ if {[info exists ::env(CHECK_SIDE)]} {
   if {$side eq "netlist"} {
     read_verilog $views_dir/icc.v
     link_design icc
-    read_spef $views_dir/icc.spef
+    read_spef $views_dir/icc_$corner.spef
   } else {
     read_liberty $views_dir/icc_$corner.lib
     set wrapper $views_dir/check/icc_wrapper.v
@@ -101,9 +106,13 @@ if {[info exists ::env(CHECK_SIDE)]} {
     }
   }
 
+  proc timed {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+  }
+
   set channel [open $views_dir/check/$corner.$side.txt w]
   foreach port $ports {
-    set name [lindex $port 0]
+    lassign $port name direction
     set found [get_ports -quiet $name]
     if {$found eq ""} {
       puts $channel "$name missing"
@@ -111,34 +120,22 @@ if {[info exists ::env(CHECK_SIDE)]} {
     }
     set pin [sta::get_port_pin $found]
     set values {}
-    foreach figure $figures {
-      dict set values $figure none
-    }
     foreach edge {rise fall} {
-      foreach {side_name pick} {max max min min} {
+      foreach side_name {max min} {
         set arrival [get_property $pin arrival_${side_name}_$edge]
         set slack [get_property $pin slack_${side_name}_$edge]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e20} {
-          continue
-        }
-        set old [dict get $values arrival_$side_name]
-        dict set values arrival_$side_name [expr {$old eq "none" ? $arrival : [tcl::mathfunc::$pick $old $arrival]}]
-        if {$name in $clock_sources || ![string is double -strict $slack] || abs($slack) > 1e20} {
-          continue
-        }
+        set slew [get_property $pin slew_${side_name}_$edge]
+        dict set values arrival_${side_name}_$edge [expr {[timed $arrival] ? $arrival : "none"}]
         # setup: required = arrival + slack, hold: required = arrival - slack
-        if {$side_name eq "max"} {
-          set required [expr {$arrival + $slack}]
-          set old [dict get $values required_max]
-          dict set values required_max [expr {$old eq "none" ? $required : min($old, $required)}]
-        } else {
-          set required [expr {$arrival - $slack}]
-          set old [dict get $values required_min]
-          dict set values required_min [expr {$old eq "none" ? $required : max($old, $required)}]
+        set required none
+        if {[timed $arrival] && [timed $slack] && $name ni $clock_sources} {
+          set required [expr {$side_name eq "max" ? $arrival + $slack : $arrival - $slack}]
         }
+        dict set values required_${side_name}_$edge $required
+        dict set values slew_${side_name}_$edge [expr {[timed $arrival] && $direction eq "output" ? $slew : "none"}]
       }
     }
-    puts $channel "$name [dict values $values]"
+    puts $channel "$name [lmap figure $figures {dict get $values $figure}]"
   }
   close $channel
   exit 0
@@ -156,132 +153,51 @@ set ports [netlist_ports $views_dir/icc.v]
 set port_names [lsort [lmap port $ports {lindex $port 0}]]
 puts "netlist ports  [llength $ports]"
 
-# abstract pins, edges and layers
-set channel [open $views_dir/icc.lef]
-set lef [read $channel]
-close $channel
-if {![regexp {MACRO icc\s.*?SIZE ([\d.]+) BY ([\d.]+) ;} $lef -> width height]} {
-  fail "$views_dir/icc.lef has no macro icc with a size"
-  set width 0
-  set height 0
-}
-set channel [open $platform_dir/lef/asap7_tech_1x_201209.lef]
-regexp {LAYER M4\s.*?PITCH ([\d.]+) ;} [read $channel] -> track
-close $channel
-set bodies {}
-set name ""
-foreach line [split $lef \n] {
-  if {[regexp {^  PIN (\S+)$} $line -> name]} {
-    dict set bodies $name ""
-  } elseif {$name ne "" && $line eq "  END $name"} {
-    set name ""
-  } elseif {$name ne ""} {
-    dict append bodies $name "$line\n"
+# Liberty pins, each as the text of its group
+proc lib_pins {text} {
+  set starts [lmap span [regexp -all -indices -inline {\n    pin\("[^"]+"\) \{\n} $text] {lindex $span 0}]
+  set end [string first "\n  \}\n" $text [lindex $starts end]]
+  if {![llength $starts] || $end < 0} {
+    error "no cell with pins"
   }
-}
-set pins {}
-dict for {name body} $bodies {
-  if {[regexp {USE (POWER|GROUND)} $body]} {
-    continue
+  set pins {}
+  foreach start $starts next [concat [lrange $starts 1 end] $end] {
+    set block [string range $text $start $next]
+    regexp {pin\("([^"]+)"\)} $block -> name
+    dict set pins $name $block
   }
-  set shapes [regexp -all -inline {LAYER (\S+) ;\s*RECT\s+([-\d.]+) ([-\d.]+) ([-\d.]+) ([-\d.]+) ;} $body]
-  if {[llength $shapes] != 6} {
-    fail "pin $name has [expr {[llength $shapes] / 6}] shapes in the abstract, not one"
-    continue
-  }
-  lassign $shapes -> layer x1 y1 x2 y2
-  set edges {}
-  foreach {edge touches} [list west [expr {$x1 == 0}] east [expr {$x2 == $width}] south [expr {$y1 == 0}] north [expr {$y2 == $height}]] {
-    if {$touches} {
-      lappend edges $edge
-    }
-  }
-  dict set pins $name [list $layer [join $edges /] [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]]
-}
-set missing [lmap name $port_names {if {[dict exists $pins $name]} continue; set name}]
-set extra [lmap name [dict keys $pins] {if {$name in $port_names} continue; set name}]
-if {[llength $missing] || [llength $extra]} {
-  fail "abstract pins differ from the netlist: missing {$missing}, extra {$extra}"
+  return $pins
 }
 
-set placement {
-  {s_axis_* pix_clk pix_rst_n ring_rst_n} M4 west
-  {m_axis_*} M4 east
-  {ring_clk ring_in_* scan_in* scan_en test_mode} M5 north
-  {ring_clk_out ring_out_* scan_out* scan_en_out test_mode_out} M5 south
-}
-dict for {name pin} $pins {
-  lassign $pin layer edge
-  set expected ""
-  foreach {patterns want_layer want_edge} $placement {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set expected [list $want_layer $want_edge]
-        break
-      }
-    }
-    if {$expected ne ""} {
-      break
-    }
+proc attribute {text name} {
+  if {![regexp "\n\\s*$name : \"?(\[^\";\]+)\"?;" $text -> value]} {
+    return ""
   }
-  if {$expected eq ""} {
-    fail "pin $name has no place in the floorplan"
-  } elseif {[list $layer $edge] ne $expected} {
-    fail "pin $name is on $layer at the $edge edge, not on [lindex $expected 0] at the [lindex $expected 1] edge"
-  }
+  return $value
 }
 
-# Each video output must sit within one M4 track of the height of its input, and each southern pin exactly at the
-# x of its northern pin, so that copies chain by abutment.
-set pairs {}
-dict for {name pin} $pins {
-  if {[regsub {^m_axis_} $name s_axis_ input]} {
-    lappend pairs $input $name 1 $track
-  } elseif {[regsub {^ring_out_} $name ring_in_ input] || [regsub {^scan_out} $name scan_in input] || \
-            [regsub {_out$} $name {} input]} {
-    lappend pairs $input $name 0 0.0005
+proc arcs {block} {
+  set found {}
+  foreach group [regexp -all -inline {\n      timing\(\) \{\n.*?\n      \}} $block] {
+    lappend found [list [attribute $group related_pin] [attribute $group timing_type] [attribute $group sdf_cond] \
+      $group]
   }
-}
-set aligned 0
-foreach {input output axis tolerance} $pairs {
-  if {![dict exists $pins $input]} {
-    fail "pin $output has no matching input $input"
-    continue
-  }
-  set index [expr {2 + $axis}]
-  set offset [expr {abs([lindex [dict get $pins $input] $index] - [lindex [dict get $pins $output] $index])}]
-  if {$offset > $tolerance} {
-    fail [format "pin %s is %.3f um off %s" $output $offset $input]
-  } else {
-    incr aligned
-  }
-}
-puts [format "abstract       %d pins on %.2f by %.2f um, %d outputs aligned with their inputs" [dict size $pins] $width $height $aligned]
-if {![dict exists $pins pix_clk]} {
-  fail "abstract has no pin pix_clk"
-} else {
-  set clock_offset [expr {abs([lindex [dict get $pins pix_clk] 3] - $height / 2.0)}]
-  if {$clock_offset > 6 * $track} {
-    fail [format "pix_clk is %.3f um off the middle of the west edge" $clock_offset]
-  }
+  return $found
 }
 
-# outline and supplies
-if {abs($width - $die_width) > 0.001 || abs($height - $die_height) > 0.001} {
-  fail [format "outline %.3f by %.3f um is not %.3f by %.3f" $width $height $die_width $die_height]
-}
-foreach supply {VDD VSS} {
-  if {![dict exists $bodies $supply]} {
-    fail "abstract has no supply pin $supply"
-    continue
+proc table {group name} {
+  if {![regexp [format {%s\(\w+\) \{[^\}]*values\("([^"]*)"\)} $name] $group -> values]} {
+    return {}
   }
-  set layers [lsort -unique [regexp -all -inline {LAYER \S+} [dict get $bodies $supply]]]
-  if {![llength $layers] || [llength [lmap layer $layers {if {$layer in {"LAYER M8" "LAYER M9"}} continue; set layer}]]} {
-    fail "supply pin $supply is on {$layers}, not on M8 and M9 only"
-  }
+  return [split $values ,]
 }
 
-# model ports against the netlist
+# The resets are bounded by set_max_delay and have no hold check. scan_en, test_mode and their buffered copies are
+# held by case analysis in the functional mode that the models are written in.
+set hold_free {pix_rst_n ring_rst_n}
+set constant {scan_en test_mode scan_en_out test_mode_out}
+
+# model content
 foreach corner $corners {
   set file $views_dir/icc_$corner.lib
   if {![file exists $file]} {
@@ -291,20 +207,80 @@ foreach corner $corners {
   set channel [open $file]
   set text [read $channel]
   close $channel
-  set lib_ports {}
-  foreach {-> name} [regexp -all -inline {\n\s*pin\("?([^")]+)"?\)} $text] {
-    if {$name ni {VDD VSS}} {
-      lappend lib_ports $name
-    }
-  }
-  set missing [lmap name $port_names {if {$name in $lib_ports} continue; set name}]
-  set extra [lmap name $lib_ports {if {$name in $port_names} continue; set name}]
-  if {[llength $missing] || [llength $extra]} {
-    fail "$file ports differ from the netlist: missing {$missing}, extra {$extra}"
-  }
   if {![regexp {comment : "[^"]*typical-only[^"]*estimate} $text]} {
     fail "$file does not mark the SRAM timing as an estimate"
   }
+  if {[catch {lib_pins $text} pins]} {
+    fail "$file: $pins"
+    continue
+  }
+  set lib_ports [lmap name [dict keys $pins] {expr {$name in {VDD VSS} ? [continue] : $name}}]
+  set missing [lmap name $port_names {expr {$name in $lib_ports ? [continue] : $name}}]
+  set extra [lmap name $lib_ports {expr {$name in $port_names ? [continue] : $name}}]
+  if {[llength $missing] || [llength $extra]} {
+    fail "$file ports differ from the netlist: missing {$missing}, extra {$extra}"
+  }
+
+  set early_lead 0.0
+  set early_arcs 0
+  foreach port $ports {
+    lassign $port name direction
+    if {![dict exists $pins $name]} {
+      continue
+    }
+    set block [dict get $pins $name]
+    set types [lsort -unique [lmap arc [arcs $block] {lindex $arc 1}]]
+    if {[attribute $block clock] eq "true"} {
+      set capacitance [attribute $block capacitance]
+      if {![string is double -strict $capacitance] || $capacitance <= 0} {
+        fail "$corner clock pin $name has no capacitance"
+      } else {
+        puts [format "%-14s clock pin %s %.2f fF" $corner $name $capacitance]
+      }
+      if {"min_clock_tree_path" ni $types || "max_clock_tree_path" ni $types} {
+        fail "$corner clock pin $name lacks its insertion delay"
+      }
+    } elseif {$direction eq "input" && $name ni $constant} {
+      set wanted [expr {$name in $hold_free ? {setup} : {setup hold}}]
+      foreach check $wanted {
+        if {![llength [lsearch -all -glob $types ${check}_*]]} {
+          fail "$corner input $name has no $check check"
+        }
+      }
+    } elseif {$direction eq "output" && $name ni $constant} {
+      set late {}
+      set early {}
+      foreach arc [arcs $block] {
+        lassign $arc related type condition group
+        if {$condition eq "early"} {
+          dict set early [list $related $type] $group
+        } else {
+          dict set late [list $related $type] $group
+        }
+      }
+      if {![dict size $late]} {
+        fail "$corner output $name has no arc"
+      }
+      dict for {key group} $late {
+        if {![dict exists $early $key]} {
+          fail "$corner output $name has no early arc for $key"
+          continue
+        }
+        incr early_arcs
+        foreach table {cell_rise cell_fall} {
+          foreach slow [table $group $table] fast [table [dict get $early $key] $table] {
+            if {$slow eq "" || $fast eq ""} {
+              fail "$corner output $name: the early and late $table tables differ in size"
+              break
+            }
+            set early_lead [expr {max($early_lead, $slow - $fast)}]
+          }
+        }
+      }
+    }
+  }
+  puts [format "%-14s %d clocked outputs with early and late arcs, early up to %.1f ps ahead" $corner $early_arcs \
+    $early_lead]
 }
 
 # port timing, netlist against model
@@ -344,11 +320,12 @@ foreach corner $corners {
   foreach figure $figures {
     dict set worst $figure {0.0 -}
   }
+  set compared 0
   set untimed {}
   foreach name $port_names {
     set netlist [expr {[dict exists $times netlist $name] ? [dict get $times netlist $name] : "missing"}]
     set model [expr {[dict exists $times model $name] ? [dict get $times model $name] : "missing"}]
-    if {[llength $netlist] != 4 || [llength $model] != 4} {
+    if {[llength $netlist] != [llength $figures] || [llength $model] != [llength $figures]} {
       fail "$corner $name: netlist {$netlist}, model {$model}"
       continue
     }
@@ -359,9 +336,11 @@ foreach corner $corners {
       }
       set timed 1
       if {$from eq "none" || $to eq "none"} {
-        fail "$corner $name $figure: netlist $from, model $to"
+        fail [format "%s %s %s: netlist %s, model %s" $corner $name $figure \
+          {*}[lmap value [list $from $to] {expr {$value eq "none" ? $value : [format "%.1f ps" $value]}}]]
         continue
       }
+      incr compared
       set difference [expr {abs($to - $from)}]
       if {$difference > [lindex [dict get $worst $figure] 0]} {
         dict set worst $figure [list $difference $name]
@@ -375,9 +354,9 @@ foreach corner $corners {
     }
   }
   dict for {figure found} $worst {
-    puts [format "%-14s %-12s worst difference %5.1f ps at %s" $corner $figure {*}$found]
+    puts [format "%-14s %-17s worst difference %5.1f ps at %s" $corner $figure {*}$found]
   }
-  puts [format "%-14s untimed in both: %s" $corner $untimed]
+  puts [format "%-14s %d figures compared, untimed in both: %s" $corner $compared $untimed]
 }
 
 if {$failures} {

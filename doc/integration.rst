@@ -1,0 +1,232 @@
+Integration
+===========
+
+The input color corrector (``icc``) is handed to chip integration as an ASAP7 hard macro. The video die places 24 copies in two columns of twelve. Video enters each copy on its west edge and leaves on its east edge toward the crosspoint. The configuration ring, its clock and the scan chains pass north to south through a column, from copy to copy by abutment. The function and the ports are specified in the plan and the interface specification. This document describes the views, the pins, and what the die must provide around the macro.
+
+Views
+-----
+
+``make views`` writes the views into build/views from the final database, build/flow/final.odb. ``VIEWS_DB`` and ``VIEWS_DIR`` on make's command line choose another database or folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content and origin
+   * - ``icc.gds``
+     - Layout, a copy of the GDS that ``make final`` streams with KLayout from the final DEF and the kit's cell layouts. The kit has no layout for ``fakeram7_256x32``, so each of the nine SRAMs is an empty cell that needs the memory's own layout before tape-out.
+   * - ``icc.lef``
+     - Abstract written by OpenROAD's ``write_abstract_lef``, with its obstructions replaced as described under Pins.
+   * - ``icc_ss.lib``, ``icc_tt.lib``, ``icc_ff.lib``
+     - Timing models written by OpenSTA's ``write_timing_model`` at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C) and completed as described under Timing models. Each corner is written by a separate OpenROAD process that loads only that corner's libraries, because with several corners loaded every model took the slow corner's clock-to-output delay.
+   * - ``icc.v``
+     - Netlist without fill and tap cells.
+   * - ``icc_ss.spef``, ``icc_tt.spef``, ``icc_ff.spef``
+     - Parasitics from one OpenRCX extraction of the routed database. The kit has a single set of extraction rules, so the three files are the same.
+   * - ``icc_func.sdc``, ``icc_shift.sdc``
+     - Port constraints of the functional and the scan shift mode, in plain SDC.
+   * - ``icc_latency.txt``
+     - The commit and database checksum that the views come from, the latency, and the clock insertion delays at each corner.
+   * - ``icc_pins.txt``
+     - The center of every signal pin and the supply straps, from the database.
+
+Pins
+----
+
+Signal pins are rectangles 0.024 um wide and 0.3 um deep at the edge, on M4 at the west and east edges and on M5 at the north and south edges. They stand on routing tracks, and neighboring pins of a group are one step of six tracks (0.288 um) apart. The table gives each group's place by rule, and ``icc_pins.txt`` lists every pin's center.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 7 7 8 42
+
+   * - Pins
+     - Dir
+     - Edge
+     - Layer
+     - Position
+   * - ``pix_clk``
+     - in
+     - west
+     - M4
+     - middle of the edge, on the nearest track
+   * - ``pix_rst_n``, ``s_axis_tvalid``, ``s_axis_tuser``, ``s_axis_tdata[18]`` to ``s_axis_tdata[35]``
+     - in
+     - west
+     - M4
+     - above ``pix_clk`` in this order, one per step
+   * - ``ring_rst_n``, ``s_axis_tlast``, ``s_axis_tdata[17]`` down to ``s_axis_tdata[0]``
+     - in
+     - west
+     - M4
+     - below ``pix_clk`` in this order, one per step
+   * - ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tdata[35:0]``
+     - out
+     - east
+     - M4
+     - at the height of the ``s_axis`` pin with the same suffix
+   * - ``ring_clk``
+     - in
+     - north
+     - M5
+     - middle of the edge, on the nearest track
+   * - ``scan_en``, ``test_mode``, ``scan_in[7]``
+     - in
+     - north
+     - M5
+     - west of ``ring_clk`` in this order, one per step
+   * - ``ring_in_valid``, ``ring_in_data[0]`` to ``ring_in_data[7]``
+     - in
+     - north
+     - M5
+     - east of ``ring_clk`` in this order, one per step
+   * - ``scan_in[0]`` to ``scan_in[6]``
+     - in
+     - north
+     - M5
+     - ``scan_in[c]`` over the middle of seventh c of the width, counted from the west, or 11 steps east of ``ring_clk`` where that middle falls among the ring pins
+   * - ``ring_clk_out``, ``ring_out_valid``, ``ring_out_data[7:0]``, ``scan_en_out``, ``test_mode_out``, ``scan_out[7:0]``
+     - out
+     - south
+     - M5
+     - at the x of the northern pin that it follows
+   * - ``VDD``, ``VSS``
+     - inout
+     -
+     - M8, M9
+     - straps, see Supplies
+
+The abstract obstructs M1 to M7 over the whole outline except for a slot at each signal pin. The slot is one spacing wider than the pin on both sides and one track longer at its inner end, so that the die reaches the pin along its track from outside the edge and a wire that ends on the pin keeps the end-of-line spacing. ``make views`` stops if a slot holds any shape of another net. Above M7 the abstract holds only the supply pins.
+
+Columns
+-------
+
+The copies of a column stand in the same orientation (R0), each with its south edge on the north edge of the copy below. A mirrored copy would have its pins on the wrong edges. Each southern pin lies on the northern pin that it follows in the copy below (``ring_out_data[3]`` on ``ring_in_data[3]``, ``scan_out[5]`` on ``scan_in[5]``, ``ring_clk_out`` on ``ring_clk``), on the same layer and at the same x, so the column needs no routing between copies. The die drives the northern pins of the first copy and receives the southern pins of the last. The macro's height is a whole number of supply strap pitches, so the M8 straps keep one pitch through the column.
+
+``make check-pins`` reads the abstract and the netlist and checks the rules of this section and the last. Every port has one pin on its layer and edge, each ``m_axis`` pin lies within one M4 track of the height of its ``s_axis`` pin, each southern pin lies at the x of its northern pin, and ``pix_clk`` lies within one track of the middle of the west edge. Two abstracts are stacked, and every southern pin of the upper copy must meet its northern pin in the lower copy over its full width, an output on an input, with no other pins touching. The check also needs the supply straps on one pitch, the whole column height on that pitch, and no obstruction within one spacing of a signal pin.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``pix_clk``
+     - 841.75 ps (functional), 10 ns (scan shift)
+     - clocks the video path, chains 0 to 6 and the pixel side of the configuration
+   * - ``ring_clk``
+     - 10 ns
+     - asynchronous to ``pix_clk``, clocks the ring node and chain 7
+   * - ``ring_clk_out``
+     - that of ``ring_clk``
+     - ``ring_clk`` after its path through the copy, drives the next copy's ``ring_clk``
+
+The die's ``pix_clk`` tree reaches the 24 macro pins. Inside a copy the clock reaches the registers and SRAMs after the insertion delay that ``icc_latency.txt`` gives at each corner as a mean, an earliest and a latest arrival, from an ideal edge at the pin and without derates. The models carry a slightly wider range, from the earliest arrival of the early analysis to the latest of the late analysis, as the pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. The die balances each copy as one sink whose latency is the mean insertion delay, so that the copies' registers are clocked together with the die's receivers and the crosspoint.
+
+A copy's ring outputs and ``ring_clk_out`` are launched by the same clock, so the link to the next copy is source-synchronous and does not depend on the length of the column. The ring clock of the last copy lags that of the first by the sum of the forwarding delays, which the die allows for where it takes the ring back. The models give ``ring_clk_out`` a positive-unate arc from ``ring_clk``, so in a column of models the clock passes from copy to copy as through a buffer.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 16 52
+
+   * - Reset
+     - Domain
+     - Minimum
+     - Effect
+   * - ``pix_rst_n``
+     - ``pix_clk``
+     - 40 ns
+     - resets the pixel pipeline's control, the coefficients and the pixel side of the ring handshake, and keeps the tables
+   * - ``ring_rst_n``
+     - ``ring_clk``
+     - 40 ns
+     - resets the ring node only
+
+Both resets are active low and asynchronous at the pin. Each is synchronized by two flip-flops in its own domain and then resets the registers synchronously, so its clock must run while it is asserted. The minimum lengths and the behavior at each edge of a reset are specified in the interface specification (Resets). No order is required between the two. At power-up the die asserts both for at least their minimum length with both clocks running, and releases them in either order. Each copy has its own reset pins, which the die may drive from shared nets.
+
+Chaining
+--------
+
+Every copy forwards each ring word to the next. The copy at position k of a column, counted from 0 at the north, executes frames sent with hop count k, since each copy before it lowers the count by one, and hop count 255 reaches every copy. The die sends frames into the first copy and reads them back at the last, where a frame whose hop count is still below 254 reached no copy. The frame format and the commands are given in the interface specification (Configuration ring).
+
+Chain c of each copy continues into chain c of the copy below, so a column has eight scan chains of twelve segments each. Chains 0 to 6 shift on ``pix_clk`` and chain 7 on ``ring_clk``, both at 100 MHz in the shift mode. Each chain ends in a lockup latch that is transparent while its clock is low, which gives the next copy half a shift period of hold margin. ``scan_en`` and ``test_mode`` pass through each copy buffered (``scan_en_out``, ``test_mode_out``), so the die drives them only at the first copy. The shift mode's constraints split the 10 ns of a link between the two copies, and ``make check-link`` times that link through two abutted copies.
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on straps 1.6 um wide, horizontal on M8 and vertical on M9, over the core. A VSS strap and a VDD strap 0.4 um apart form a pair, and the pairs repeat at a pitch of 10.8 um on both layers. The first VSS strap is centered 4.16 um and the first VDD strap 6.16 um from the macro's origin, in x on M9 and in y on M8. The die's M8 and M9 grid must use that pitch with its straps over the macro's, so that the die's straps land on the pins of every copy.
+
+The static drop may be at most 3% of the supply on each rail, from the die's bumps to the macro's cells, with 2.0 mW taken for each SRAM. The drops of the die's grid and the macro add, so the die's grid gets what the macro leaves. Sign-off measures the macro's own drop with the supply fed over its M9 straps, at the power of the testbench's workload. In run R3 that was 0.87% on each rail at 23.6 mW (TT), which leaves 2.13% for the die's grid and bumps. The SRAM power, and the macro's power with it, is an estimate, and the models carry no power.
+
+Latency
+-------
+
+A pixel accepted on ``s_axis`` leaves on ``m_axis`` a fixed number of ``pix_clk`` cycles later, the same for every format, gap pattern, coefficient and table, as the interface specification (Video) defines. ``icc_latency.txt`` states the number as the netlist gives it, which is the fewest registers on a path from each ``s_axis`` port to its ``m_axis`` port, with an SRAM counted as one. ``make views`` stops unless every video path has the same count.
+
+The 24 inputs stay aligned at the crosspoint when every input reaches its copy on the same ``pix_clk`` edge, when the die's tree clocks every copy with its insertion delay allowed for, and when every ``m_axis`` route to the crosspoint meets the output budget. Every copy then delivers its pixel on the same edge.
+
+Timing models
+-------------
+
+The models are written with the functional mode's constraints, without derates and without a driving cell on the inputs, since the writer would count the driving cell into every arc. A model holds the following for each kind of port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Content
+   * - ``pix_clk``, ``ring_clk``
+     - capacitance, and the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
+   * - data inputs
+     - ``setup_rising`` and ``hold_rising`` checks against the clock pin, scalar values for an ideal edge at the input
+   * - ``pix_rst_n``, ``ring_rst_n``
+     - a setup check only, since each enters a synchronizer and the constraints bound it with ``set_max_delay -ignore_clock_latency`` and no hold
+   * - clocked outputs
+     - a late and an early arc from the clock pin (``rising_edge``, or ``falling_edge`` for the lockup latches at ``scan_out``), with delay and transition tables against the total load on the pin
+   * - ``ring_clk_out``
+     - a late and an early ``combinational`` positive-unate arc from ``ring_clk``
+   * - ``scan_en``, ``test_mode``, ``scan_en_out``, ``test_mode_out``
+     - capacitance only, since they are held constant in the functional mode
+
+The model writer gives each output only its late clock-to-output delay, which a die would also use for hold. Every clocked arc therefore has a copy whose delays are lower by the difference between the early and the late arrival (up to 18.0 ps at SS in run R3). The copy differs from the late arc only by ``sdf_cond : "early"``, because OpenSTA merges two arcs of the same pins, type and conditions into the first one's tables. OpenSTA keeps both arcs and takes the early one for hold and the late one for setup. A timer that ignores an arc with an ``sdf_cond`` and no ``when``, or merges it with the other arc, reads hold at the die's receivers optimistic by up to that difference, so the die team must confirm how its timer treats such a pair.
+
+The writer also takes each output's slew from its driving cell at a lumped load, which misses the resistance of the port's wire and came out 11 ps low on the longest video nets. The transition tables are measured again on the netlist at every load of the table. The writer subtracts the capturing register's clock latency from the resets' setup values, although their bound ignores clock latency, so these values are written again from the netlist.
+
+The setup and hold values do not depend on the input slew, and the insertion and clock-to-output delays assume an ideal edge at the clock pin. A slow edge from the die adds delay inside the macro that the models do not show. The SRAM has only a typical model, which serves every corner, so any timing through it inside the macro is an estimate. Each model's library comment says so. No port arc passes through an SRAM.
+
+``make check-models`` compares every port of each model with timing of the full netlist on the extracted parasitics at the model's corner. Input setup and hold, output early and late arrival, and output slew at the largest and the smallest value are compared for the rising and the falling edge of every port, with both sides constrained alike. Every difference must stay within 10 ps, and a figure that one side has and the other lacks fails. The check also requires the early and late arcs, the setup and hold checks, the clock pins' capacitance and insertion arcs, and the estimate note.
+
+Port constraints
+----------------
+
+``icc_func.sdc`` and ``icc_shift.sdc`` are the sign-off constraints with every variable, expression and procedure call of the source replaced by its value, so that they read without the project's scripts. Where the source measures a port delay from the mean clock arrival at the registers, the written file names the clock pin of the register nearest that mean at every corner with ``-reference_pin``. Its header names that register and gives the mean arrival at each corner, which turns a budget into a delay from the macro's clock pin. ``make views`` reads each written file back on the netlist in a plain OpenSTA and stops unless it gives the same constraints as the source. ``set_units`` fixes picoseconds and femtofarads.
+
+What was run
+------------
+
+The views and checks ran on the routed database of run R3 (248.4 by 99.36 um), except where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Step
+     - Result
+   * - ``make views``
+     - All views written in about 10 minutes with 4 threads. Both constraint files read back equal to their source. Every video path holds 46 registers.
+   * - ``make check-models``
+     - PASS at SS, TT and FF, 1,128 figures a corner. Worst differences at SS were 2.2 ps in arrival, 0.3 ps in required time and 0.7 ps in slew.
+   * - ``make check-pins``
+     - Every pin rule passed. The check failed on the M8 straps, because 99.36 um is no whole number of 10.8 um pitches. On the clock-tree database of the 243.0 by 97.2 um outline the whole check passed.
+
+Each check was also seen to fail on a doctored input: a model with one delay table raised by 11 ps, an abstract with moved pins and an obstruction over a pin, a constraint writer that rounded its numbers, and an abstract slot widened into the core.
+
+Not run: timing of a column of models at the die, the models in any timer other than OpenSTA, the abstract in a die-level router, a comparison of the GDS with the abstract, and shift-mode timing models, which are not written.

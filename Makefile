@@ -151,11 +151,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
 	  -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
 
-# the routed picture shows M4 alone, where the video bus crosses between the SRAM groups, in two sizes
+# the routed picture shows M4 and M5 alone, with the video bus between the SRAM groups and the pins of every edge,
+# in two sizes
 $(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.odb scripts/layout_image.tcl scripts/layout_view.tcl
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 IMAGE_WIRES=1 IMAGE_LAYERS=M4 IMAGE_DB=final.odb IMAGE_FILE=$@ \
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 IMAGE_WIRES=1 IMAGE_LAYERS="M4 M5" IMAGE_DB=final.odb IMAGE_FILE=$@ \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
-	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2 IMAGE_WIRES=1 IMAGE_LAYERS=M4 IMAGE_DB=final.odb \
+	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2 IMAGE_WIRES=1 IMAGE_LAYERS="M4 M5" IMAGE_DB=final.odb \
 	  IMAGE_FILE=$(BUILD_DIR)/routed_large.png openroad -no_init -exit scripts/layout_image.tcl >> $(LOGS)/routed_image.log 2>&1
 
 check-gds: $(BUILD_DIR)/final.gds

@@ -46,17 +46,17 @@ The plan was reviewed before design work began, against the requirements alone, 
      - A scan chain that continues into the copy below, on a clock that arrives later there, fails hold by about 16 ps at the fast corner.
      - medium
      - Every chain ends in a lockup latch, transparent while its clock is low, before its ``scan_out``.
-     - The scan flush simulation (tests/scan) through two stacked copies, with the lower copy's clocks 300 ps late. It passes on the placed netlist, and a netlist with the lockup latches replaced by buffers fails it. The run on the routed netlist is still to come.
+     - The scan flush simulation (tests/scan) through two stacked copies, with the lower copy's clocks 300 ps late. It passes on the placed netlist and on the routed netlists of runs R4 and R5, and a netlist with the lockup latches replaced by buffers fails it.
    * - R8
      - Abutted ring and scan links were budgeted twice, so two copies that each pass sign-off need 10 ns in a 9.7 ns window.
      - medium
      - The constraints split each link's period between its halves: ring outputs 6.0 ns and inputs 4.0 ns, scan outputs 4.0 ns and inputs 6.0 ns.
-     - The port timing of each mode, and the link check (scripts/check_link.tcl), which adds the output half of one copy to the input half of the next. On the placed database the scan links fit with over 4 ns to spare. The ring link misses hold by 109 ps there, before any clock tree or hold repair, so it stays open until the routed layout is checked.
+     - The port timing of each mode, and the link check (scripts/check_link.tcl), which adds the output half of one copy to the input half of the next. On the placed database the ring link missed hold by 109 ps, before any clock tree or hold repair. On the routed layouts of runs R4 and R5 every link passes in both modes at both corners, the ring link with at least 90 ps of hold to spare at FF and the scan links with over 4.5 ns of setup.
    * - R9
      - Straps on M5 and M6 with block pins on M8 and M9 left no layer joining M6 to M8, and power on M6 took the bus's only free horizontal layer over the macros.
      - medium
      - The grid is M1 and M2 rails, M5 straps, and M8 and M9 pins, with via stacks where M5 crosses M8. M6 carries no power.
-     - The grid check in the placement flow. The static drop run comes with the routed layout.
+     - The grid check in the placement flow, and the static drop of runs R4 and R5: 0.88% on each rail, against 3%.
    * - R10
      - Rounding the FP32 sum to binary16 in the one clock before the log-encode address register took about 28 FO4 of the 25 available.
      - low

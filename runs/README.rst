@@ -86,9 +86,40 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - 0 (router), 0 (deck, 50 of 250 windows)
      - 10,207
      - second-full-pass.rst
+   * - P5
+     - 7d744b8
+     - global routing
+     - -29.3 (global route)
+     - -283.3 (global route)
+     - 1.8 (global route)
+     - 0
+     - not routed
+     - not kept
+     - hold-repair-by-class.rst
+   * - R4
+     - f1d474e
+     - GDS and sign-off, clean checkout
+     - +1.0
+     - 0
+     - 1.3
+     - 0
+     - 0 (router), 0 (deck, 50 of 250 windows)
+     - 9,908
+     - clean-make-signoff.rst
+   * - R5
+     - 460e105
+     - GDS and sign-off, clean checkout
+     - +9.0
+     - 0
+     - 3.6
+     - 0
+     - 0 (router), 0 (deck, 50 of 250 windows)
+     - 9,916
+     - clean-make-signoff.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
 
 The pictures in images/ are made by ``scripts/layout_image.tcl``: placed.png from the placed database of run P3, and
-routed.png (``make final``, build/flow/routed.png) from the routed database of run R3. runs/signoff.csv holds the
-figures that ``signoff run --record`` wrote for run R3.
+routed.png with its larger copy routed_large.png (``make final``, build/flow/routed.png) from the routed database of
+run R5, with the M4 and M5 wires alone. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for run
+R5, and reports/ holds excerpts of its sign-off, routed timing, clock tree and own checks.

@@ -163,7 +163,7 @@ Supplies
 
 ``VDD`` and ``VSS`` are pins on straps 1.6 um wide, horizontal on M8 and vertical on M9, over the core. A VSS strap and a VDD strap 0.4 um apart form a pair, and the pairs repeat at a pitch of 10.8 um on both layers. The first VSS strap is centered 4.16 um and the first VDD strap 6.16 um from the macro's origin, in x on M9 and in y on M8. The die's M8 and M9 grid must use that pitch with its straps over the macro's, so that the die's straps land on the pins of every copy.
 
-The static drop may be at most 3% of the supply on each rail, from the die's bumps to the macro's cells, with 2.0 mW taken for each SRAM. The drops of the die's grid and the macro add, so the die's grid gets what the macro leaves. Sign-off measures the macro's own drop with the supply fed over its M9 straps, at the power of the testbench's workload. In run R3 that was 0.87% on each rail at 23.6 mW (TT), which leaves 2.13% for the die's grid and bumps. The SRAM power, and the macro's power with it, is an estimate, and the models carry no power.
+The static drop may be at most 3% of the supply on each rail, from the die's bumps to the macro's cells, with 2.0 mW taken for each SRAM. The drops of the die's grid and the macro add, so the die's grid gets what the macro leaves. Sign-off measures the macro's own drop with the supply fed over its M9 straps, at the power of the testbench's workload. In run R5 that was 0.88% on each rail at 23.6 mW (TT), which leaves 2.12% for the die's grid and bumps. The SRAM power, and the macro's power with it, is an estimate, and the models carry no power.
 
 Latency
 -------
@@ -196,9 +196,9 @@ The models are written with the functional mode's constraints, without derates a
    * - ``scan_en``, ``test_mode``, ``scan_en_out``, ``test_mode_out``
      - capacitance only, since they are held constant in the functional mode
 
-The model writer gives each output only its late clock-to-output delay, which a die would also use for hold. Every clocked arc therefore has a copy whose delays are lower by the difference between the early and the late arrival (up to 18.0 ps at SS in run R3). The copy differs from the late arc only by ``sdf_cond : "early"``, because OpenSTA merges two arcs of the same pins, type and conditions into the first one's tables. OpenSTA keeps both arcs and takes the early one for hold and the late one for setup. A timer that ignores an arc with an ``sdf_cond`` and no ``when``, or merges it with the other arc, reads hold at the die's receivers optimistic by up to that difference, so the die team must confirm how its timer treats such a pair.
+The model writer gives each output only its late clock-to-output delay, which a die would also use for hold. Every clocked arc therefore has a copy whose delays are lower by the difference between the early and the late arrival (up to 19.7 ps at SS, 13.6 ps at TT and 10.3 ps at FF in run R5). The copy differs from the late arc only by ``sdf_cond : "early"``, because OpenSTA merges two arcs of the same pins, type and conditions into the first one's tables. OpenSTA keeps both arcs and takes the early one for hold and the late one for setup. A timer that ignores an arc with an ``sdf_cond`` and no ``when``, or merges it with the other arc, reads hold at the die's receivers optimistic by up to that difference, so the die team must confirm how its timer treats such a pair.
 
-The writer also takes each output's slew from its driving cell at a lumped load, which misses the resistance of the port's wire and came out 11 ps low on the longest video nets. The transition tables are measured again on the netlist at every load of the table. The writer subtracts the capturing register's clock latency from the resets' setup values, although their bound ignores clock latency, so these values are written again from the netlist.
+The writer also takes each output's slew from its driving cell at a lumped load, which misses the resistance of the port's wire and came out up to 11 ps low on the longest video nets of run R3. The transition tables are measured again on the netlist at every load of the table. The writer subtracts the capturing register's clock latency from the resets' setup values, although their bound ignores clock latency, so these values are written again from the netlist.
 
 The setup and hold values do not depend on the input slew, and the insertion and clock-to-output delays assume an ideal edge at the clock pin. A slow edge from the die adds delay inside the macro that the models do not show. The SRAM has only a typical model, which serves every corner, so any timing through it inside the macro is an estimate. Each model's library comment says so. No port arc passes through an SRAM.
 
@@ -212,7 +212,8 @@ Port constraints
 What was run
 ------------
 
-The views and checks ran on the routed database of run R3 (248.4 by 99.36 um), except where the table says otherwise.
+The views and checks ran on the routed database of run R5 (243.0 by 97.2 um), the release run, with the scripts of
+commit 743544c.
 
 .. list-table::
    :header-rows: 1
@@ -223,10 +224,10 @@ The views and checks ran on the routed database of run R3 (248.4 by 99.36 um), e
    * - ``make views``
      - All views written in about 10 minutes with 4 threads. Both constraint files read back equal to their source. Every video path holds 46 registers.
    * - ``make check-models``
-     - PASS at SS, TT and FF, 1,128 figures a corner. Worst differences at SS were 2.2 ps in arrival, 0.3 ps in required time and 0.7 ps in slew.
+     - PASS at SS, TT and FF, 1,128 figures a corner. The worst differences were 1.4 ps in arrival, 0.2 ps in required time and 0.5 ps in slew.
    * - ``make check-pins``
-     - Every pin rule passed. The check failed on the M8 straps, because 99.36 um is no whole number of 10.8 um pitches. On the clock-tree database of the 243.0 by 97.2 um outline the whole check passed.
+     - PASS. The 39 video pairs are at equal heights, the 20 southern pins meet their twins in a stacked copy, ``pix_clk`` is 0.012 um from the middle of the west edge, and the M8 and M9 straps keep a 10.8 um pitch through a column.
 
-Each check was also seen to fail on a doctored input: a model with one delay table raised by 11 ps, an abstract with moved pins and an obstruction over a pin, a constraint writer that rounded its numbers, and an abstract slot widened into the core.
+Each check was also seen to fail once on a doctored input, made from copies of run R3's views: a model with one delay table raised by 11 ps, an abstract with moved pins and an obstruction over a pin, a constraint writer that rounded its numbers, and an abstract slot widened into the core.
 
 Not run: timing of a column of models at the die, the models in any timer other than OpenSTA, the abstract in a die-level router, a comparison of the GDS with the abstract, and shift-mode timing models, which are not written.

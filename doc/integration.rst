@@ -228,6 +228,6 @@ commit 743544c.
    * - ``make check-pins``
      - PASS. The 39 video pairs are at equal heights, the 20 southern pins meet their twins in a stacked copy, ``pix_clk`` is 0.012 um from the middle of the west edge, and the M8 and M9 straps keep a 10.8 um pitch through a column.
 
-Each check was also seen to fail once on a doctored input, made from copies of run R3's views: a model with one delay table raised by 11 ps, an abstract with moved pins and an obstruction over a pin, a constraint writer that rounded its numbers, and an abstract slot widened into the core.
+Each check was also seen to fail once on a doctored input, made from scratch copies of the views: a model with one delay table raised by 11 ps, an abstract with moved pins and an obstruction over a pin, a constraint writer that rounded its numbers, and an abstract slot widened into the core.
 
 Not run: timing of a column of models at the die, the models in any timer other than OpenSTA, the abstract in a die-level router, a comparison of the GDS with the abstract, and shift-mode timing models, which are not written.

@@ -50,11 +50,16 @@ proc group_attribute {group name} {
   return $value
 }
 
-proc set_table {group table values} {
+proc table_span {group table} {
   set pattern [format {%s\(\w+\) \{[^\}]*values\("([^"]*)"\)} $table]
   if {![regexp -indices $pattern $group -> span]} {
     error "timing group has no $table table"
   }
+  return $span
+}
+
+proc set_table {group table values} {
+  set span [table_span $group $table]
   if {[llength [split [string range $group {*}$span] ,]] != [llength $values]} {
     error "the $table table has another size than its template"
   }
@@ -62,12 +67,8 @@ proc set_table {group table values} {
 }
 
 proc shift_table {group table delta} {
-  set pattern [format {%s\(\w+\) \{[^\}]*values\("([^"]*)"\)} $table]
-  if {![regexp -indices $pattern $group -> span]} {
-    error "timing group has no $table table"
-  }
-  set values [lmap value [split [string range $group {*}$span] ,] {format %.5f [expr {$value + $delta}]}]
-  return [string replace $group {*}$span [join $values ,]]
+  set values [split [string range $group {*}[table_span $group $table]] ,]
+  return [set_table $group $table [lmap value $values {format %.5f [expr {$value + $delta}]}]]
 }
 
 # The model writer gives the forwarded clock one arc from each edge of ring_clk, each with a table for the other

@@ -10,7 +10,8 @@ set compare_dir $build_dir/tmp/views
 file mkdir $compare_dir
 
 # The written file is read back in plain sta on the hand-off netlist, without the project's scripts, and must give
-# the same constraints as the source.
+# the same constraints as the source. Plain sta has no suppress_message, which read_libraries needs, so the
+# libraries are read here.
 if {[info exists ::env(VIEWS_READ_BACK)]} {
   define_corners {*}[dict keys $corners]
   dict for {corner process} $corners {

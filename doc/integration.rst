@@ -213,7 +213,7 @@ What was run
 ------------
 
 The views and checks ran on the routed database of run R5 (243.0 by 97.2 um), the release run, with the scripts of
-commit 743544c.
+commit c9d2c47.
 
 .. list-table::
    :header-rows: 1

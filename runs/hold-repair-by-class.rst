@@ -79,6 +79,15 @@ now fall a few picoseconds short after routing, which the ECO stage repairs on t
      - not routed
      - +3.6 ps (FF)
 
+The repair's own lines after the tree, in run R3 and in run R5:
+
+.. code-block:: text
+
+   R3  [INFO RSZ-0046] Found 4581 endpoints with hold violations.
+   R3  [INFO RSZ-0032] Inserted 7084 hold buffers.
+   R5  [INFO RSZ-0046] Found 3026 endpoints with hold violations.
+   R5  [INFO RSZ-0032] Inserted 2783 hold buffers.
+
 Run P5 is the development build of commit 7d744b8 on the new outline, before the RTL change, taken to global
 routing. Run R5 is the clean run of clean-make-signoff.rst. The routed hold cells fell by 4,468 and their area by
 236 um2, and no endpoint fell short after routing, so the ECO stage had nothing to repair.

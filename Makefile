@@ -33,11 +33,11 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/icc/base
 ORFS := env -u MAKEFLAGS -u MAKELEVEL make -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   PROJECT_ROOT=$(PROJECT_ROOT) RTL_DIR=$(abspath $(RTL_DIR)) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(SYNTH_SETTINGS)
 
 $(KEYS)/synth.key: FORCE | $(KEYS)
 	@$(STAMP) $@ $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk \
-	  "DONT_USE_CELLS=$(DONT_USE)" "FLOW_HOME=$(FLOW_HOME)"
+	  "DONT_USE_CELLS=$(DONT_USE)" "FLOW_HOME=$(FLOW_HOME)" $(SYNTH_SETTINGS)
 
 $(BUILD_DIR)/1_synth.odb: $(KEYS)/synth.key | $(LOGS) $(REPORTS)
 	$(ORFS) clean_synth
@@ -121,14 +121,16 @@ cts: $(REPORTS)/6_cts_timing.txt
 
 # pix_clk insertion delay and skew at the slow corner, over every register and SRAM clock pin
 CLOCK_DB ?= final.odb
-check-clock-tree: $(BUILD_DIR)/$(CLOCK_DB)
-	CHECK_DB=$(CLOCK_DB) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+CHECK_BUILD ?= $(BUILD_DIR)
+CHECK_LOGS := $(CHECK_BUILD)/logs
+check-clock-tree: $(CHECK_BUILD)/$(CLOCK_DB)
+	BUILD_DIR=$(CHECK_BUILD) CHECK_DB=$(CLOCK_DB) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/check_clock_tree.log
 
 route: $(REPORTS)/8_detail_route_timing.txt
 	cat $<
 
 # final database, netlist, DEF, GDS and picture
-KLAYOUT_DIR := $(BUILD_DIR)/klayout
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 ROUTE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -142,14 +144,19 @@ $(KEYS)/final.key: $(BUILD_DIR)/9_eco.odb FORCE | $(KEYS)
 $(BUILD_DIR)/final.odb: $(KEYS)/final.key | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
 
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
-	mkdir -p $(KLAYOUT_DIR)
+# stream: build folder, GDS, log folder
+define stream
+	mkdir -p $(1)/klayout
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(KLAYOUT_DIR)/asap7.lyt --lef-files $(ROUTE_LEFS) --reference-dir $(BUILD_DIR)
-	GDS_ALLOW_EMPTY='fakeram7_256x32' klayout -zz -rd design_name=icc -rd in_def=$(BUILD_DIR)/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$@ \
-	  -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/final_gds.log
+	  --output $(1)/klayout/asap7.lyt --lef-files $(ROUTE_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeram7_256x32' klayout -zz -rd design_name=icc -rd in_def=$(1)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(2) \
+	  -rd tech_file=$(1)/klayout/asap7.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3)/final_gds.log
+endef
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
+	$(call stream,$(BUILD_DIR),$@,$(LOGS))
 
 # the routed picture shows M4 and M5 alone, with the video bus between the SRAM groups and the pins of every edge,
 # in two sizes
@@ -159,8 +166,9 @@ $(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.odb scripts/layout_image.tcl scripts
 	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2 IMAGE_WIRES=1 IMAGE_LAYERS="M4 M5" IMAGE_DB=final.odb \
 	  IMAGE_FILE=$(BUILD_DIR)/routed_large.png openroad -no_init -exit scripts/layout_image.tcl >> $(LOGS)/routed_image.log 2>&1
 
-check-gds: $(BUILD_DIR)/final.gds
-	$(PYTHON_EXE) scripts/check_gds.py $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def 2>&1 | tee $(LOGS)/check_gds.log
+check-gds: $(CHECK_BUILD)/final.gds
+	$(PYTHON_EXE) scripts/check_gds.py $(CHECK_BUILD)/final.gds $(CHECK_BUILD)/final.def 2>&1 \
+	  | tee $(CHECK_LOGS)/check_gds.log
 
 final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/routed.png $(REPORTS)/9_eco_timing.txt
 	cat $(REPORTS)/9_eco_timing.txt
@@ -194,67 +202,73 @@ early: ci-flow
 check-placed: ci-flow
 	CHECK_DB=4_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_placed.log
 
-ci: model-test function ci-flow early check-placed
+ci: model-test function eco-function ci-flow early check-placed
 
 # hand-off views: netlist, parasitics, abstract and layout, then the constraints of each mode and one timing model a
 # corner, each in an openroad process of its own
 VIEWS_DB ?= final.odb
-VIEWS_GDS ?= $(BUILD_DIR)/$(VIEWS_DB:.odb=.gds)
+VIEWS_GDS ?= $(CHECK_BUILD)/$(VIEWS_DB:.odb=.gds)
 VIEWS_DIR ?= build/views
 VIEWS_OPENROAD := openroad -exit -no_init -threads 4
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: views check-models check-pins
 
-$(KEYS)/views.key: $(BUILD_DIR)/$(VIEWS_DB) $(VIEWS_GDS) FORCE | $(KEYS)
+$(CHECK_BUILD)/keys/views.key: $(CHECK_BUILD)/$(VIEWS_DB) $(VIEWS_GDS) FORCE
 	@$(STAMP) $@ flow/views.tcl flow/views_sdc.tcl flow/views_lib.tcl constraints/icc_views.sdc $(COMMON) $(SDC) \
-	  $(BUILD_DIR)/$(VIEWS_DB) $(VIEWS_GDS) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
+	  $(CHECK_BUILD)/$(VIEWS_DB) $(VIEWS_GDS) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
 
-$(VIEWS_DIR)/icc_ff.lib: $(KEYS)/views.key | $(LOGS)
+$(VIEWS_DIR)/icc_ff.lib: $(CHECK_BUILD)/keys/views.key
 	rm -rf $(VIEWS_DIR)
-	mkdir -p $(VIEWS_DIR)
-	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views.log
-	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_DIR)/icc.gds)
+	mkdir -p $(VIEWS_DIR) $(CHECK_LOGS)
+	export BUILD_DIR=$(CHECK_BUILD) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR); \
+	$(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(CHECK_LOGS)/views.log; \
+	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_DIR)/icc.gds;) \
 	for mode in func shift; do \
-	  VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_MODE=$$mode $(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 \
-	    | tee $(LOGS)/views_$$mode.log; \
-	done
+	  VIEWS_MODE=$$mode $(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(CHECK_LOGS)/views_$$mode.log; \
+	done; \
 	for corner in ss tt ff; do \
-	  VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views_lib.tcl 2>&1 \
-	    | tee $(LOGS)/views_$$corner.log; \
+	  VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views_lib.tcl 2>&1 | tee $(CHECK_LOGS)/views_$$corner.log; \
 	done
 
 views: $(VIEWS_DIR)/icc_ff.lib
 
 check-models: views
-	VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit scripts/check_models.tcl 2>&1 | tee $(LOGS)/check_models.log
+	VIEWS_DIR=$(VIEWS_DIR) sta -no_init -no_splash -exit scripts/check_models.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/check_models.log
 
 check-pins: views
-	$(PYTHON) scripts/check_pins.py $(VIEWS_DIR)/icc.lef $(VIEWS_DIR)/icc.v $(TECH_LEF) 2>&1 | tee $(LOGS)/check_pins.log
+	$(PYTHON) scripts/check_pins.py $(VIEWS_DIR)/icc.lef $(VIEWS_DIR)/icc.v $(TECH_LEF) 2>&1 \
+	  | tee $(CHECK_LOGS)/check_pins.log
 
 # own checks of the final layout
-FINAL_DB := $(BUILD_DIR)/final.odb
+FINAL_DB := $(CHECK_BUILD)/final.odb
+CHECKS_DIR ?= build/checks
 
 .PHONY: checks check-gds check-scan check-fourstate check-vt check-layout check-link signoff
 check-scan: $(FINAL_DB)
-	SCAN_WORK=build/checks/scan tests/scan/run.sh $(FINAL_DB) 2>&1 | tee $(LOGS)/check_scan.log
+	SCAN_WORK=$(CHECKS_DIR)/scan SCAN_CHAINS=$(CHECK_BUILD)/scan_chains.txt tests/scan/run.sh $(FINAL_DB) 2>&1 \
+	  | tee $(CHECK_LOGS)/check_scan.log
 
-check-fourstate: | $(LOGS)
-	FOURSTATE_WORK=build/checks/fourstate tests/fourstate/run.sh 2>&1 | tee $(LOGS)/check_fourstate.log
+check-fourstate:
+	mkdir -p $(CHECK_LOGS)
+	FOURSTATE_WORK=$(CHECKS_DIR)/fourstate tests/fourstate/run.sh $(RTL_DIR) 2>&1 | tee $(CHECK_LOGS)/check_fourstate.log
 
 check-vt: $(FINAL_DB)
-	VT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_vt.tcl 2>&1 | tee $(LOGS)/check_vt.log
+	BUILD_DIR=$(CHECK_BUILD) VT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_vt.tcl 2>&1 | tee $(CHECK_LOGS)/check_vt.log
 
 check-layout: $(FINAL_DB)
-	CHECK_DB=final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_layout.log
+	BUILD_DIR=$(CHECK_BUILD) CHECK_DB=final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(CHECK_LOGS)/check_layout.log
 
 # the abutted link in both modes, each corner in a session of its own
 check-link: $(FINAL_DB)
 	status=0; \
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    LINK_DB=$(FINAL_DB) LINK_SPEF=$(BUILD_DIR)/final.spef LINK_MODE=$$mode LINK_CORNER=$$corner \
-	      $(OPENROAD) scripts/check_link.tcl 2>&1 | tee $(LOGS)/check_link_$${mode}_$$corner.log || status=1; \
+	    BUILD_DIR=$(CHECK_BUILD) LINK_DB=$(FINAL_DB) LINK_SPEF=$(CHECK_BUILD)/final.spef LINK_MODE=$$mode \
+	      LINK_CORNER=$$corner $(OPENROAD) scripts/check_link.tcl 2>&1 \
+	      | tee $(CHECK_LOGS)/check_link_$${mode}_$$corner.log || status=1; \
 	  done; \
 	done; \
 	exit $$status
@@ -274,4 +288,140 @@ signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/routed.png $(REPORTS)/9_eco_timing.
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(RECORD),--record) 2>&1 \
 	  | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
+
+# release 1.1: the output clamp, as an ECO on the released routed database
+# The ECO's synthesis runs this file again with the ECO's build folder, where only the synthesis rules are wanted.
+ifneq ($(BUILD_DIR),build/eco/flow)
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_FLOW := $(ECO)/flow
+ECO_KEYS := $(ECO_FLOW)/keys
+ECO_LOGS := $(ECO_FLOW)/logs
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_CONFIG := signoff/icc_clamp.toml
+ECO_OPENROAD := BUILD_DIR=$(ECO_FLOW) $(OPENROAD)
+RELEASED := $(BUILD_DIR)/final.odb
+
+.PHONY: eco-source eco-synth eco eco-function eco-checks eco-signoff eco-views eco-frozen
+
+# patched copy of the sources, with a design description that names it
+$(ECO)/source.key: FORCE
+	@$(STAMP) $@ $(ECO_PATCHES) eco/design.py design.json $(sort $(wildcard rtl/*.sv)) tb/icc_tb.sv \
+	  model/icc_model.py model/test_icc_model.py
+
+$(ECO)/design.json: $(ECO)/source.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch; done
+	$(PYTHON) eco/design.py $(ECO_SRC)/design.json $(ECO_SRC) > $@.partial
+	mv $@.partial $@
+
+eco-source: $(ECO)/design.json
+
+eco-function: eco-source
+	$(PYTHON) -m unittest discover -s $(ECO_SRC)/model
+	signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO)/signoff/function -j $(NUM_CORES)
+
+# the patched RTL with the settings of 1.0, but mapped by ABC's delay script at half the period
+ECO_SYNTH_SETTINGS := ABC_AREA=1 ABC_CLOCK_PERIOD_IN_PS=420
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) RTL_DIR=$(ECO_SRC)/rtl SYNTH_SETTINGS="$(ECO_SYNTH_SETTINGS)"
+
+$(ECO_FLOW)/1_synth.v: eco-synth
+
+# changed registers and their cones
+$(ECO_KEYS)/cones.key: $(ECO_FLOW)/1_synth.v FORCE
+	@$(STAMP) $@ eco/cone_diff.py $(BUILD_DIR)/1_synth.v $(ECO_FLOW)/1_synth.v
+
+$(ECO_FLOW)/cones.json: $(ECO_KEYS)/cones.key
+	mkdir -p $(ECO_FLOW)/reports
+	$(PYTHON) eco/cone_diff.py --old $(BUILD_DIR)/1_synth.v --new $(ECO_FLOW)/1_synth.v \
+	  --liberty $(ECO_LIBERTY) --simulate 5120 --out $@ --report $(ECO_FLOW)/reports/cones.txt
+
+ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# ECO stages: name, script, input, other inputs
+define eco_stage
+$(ECO_KEYS)/$(1).key: $(ECO_FLOW)/$(3) FORCE
+	@$(STAMP) $$@ eco/$(2) $(COMMON) $(ECO_FLOW)/$(3) $(4)
+
+$(ECO_FLOW)/$(1).odb: $(ECO_KEYS)/$(1).key
+	mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
+	$(ECO_OPENROAD) eco/$(2) 2>&1 | tee $(ECO_LOGS)/$(1).log
+endef
+
+$(ECO_KEYS)/1_netlist.key: $(ECO_FLOW)/cones.json $(RELEASED) FORCE
+	@$(STAMP) $@ eco/netlist.tcl $(COMMON) $(ECO_FLOW)/cones.json $(RELEASED) $(SDC)
+
+$(ECO_FLOW)/1_netlist.odb: $(ECO_KEYS)/1_netlist.key
+	mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
+	RELEASED_DB=$(RELEASED) $(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO_LOGS)/1_netlist.log
+
+# routing of the changed nets alone, against the router's checker on the released database
+HELD_ROUTE := eco/route.sh eco/unroute.tcl eco/route_held.tcl eco/splice_def.py eco/read_def.tcl eco/kit.tcl \
+  eco/check_drc.tcl eco/new_violations.py
+
+$(ECO_FLOW)/released_drc.rpt: $(RELEASED) eco/check_drc.tcl
+	mkdir -p $(ECO_LOGS)
+	BUILD_DIR=$(ECO_FLOW) ECO_DB=../../flow/final.odb ECO_REPORT=released_drc.rpt $(OPENROAD) eco/check_drc.tcl \
+	  2>&1 | tee $(ECO_LOGS)/released_check_drc.log
+
+$(ECO_KEYS)/2_route.key: $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt FORCE
+	@$(STAMP) $@ $(HELD_ROUTE) $(COMMON) $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt
+
+$(ECO_FLOW)/2_route.odb: $(ECO_KEYS)/2_route.key
+	BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/route.sh 2 1_netlist.odb 1_touched.txt 1_added.txt 2>&1 \
+	  | tee $(ECO_LOGS)/2_route.log
+
+$(ECO_FLOW)/2_route.spef: $(ECO_FLOW)/2_route.odb flow/extract.tcl
+	EXTRACT_DB=2_route.odb $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/2_extract.log
+
+# timing repair of the new cells on extracted parasitics, and routing of the nets that it changed
+$(ECO_KEYS)/3_repair.key: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef FORCE
+	@$(STAMP) $@ eco/repair.tcl $(HELD_ROUTE) $(COMMON) $(SDC) $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef
+
+$(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
+	$(ECO_OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO_LOGS)/3_repair.log
+	if [ -s $(ECO_FLOW)/3_reroute.txt ]; then \
+	  BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/route.sh 3 3_repair.odb 3_reroute.txt 3_repaired.txt 2>&1 \
+	    | tee $(ECO_LOGS)/3_route.log; \
+	else \
+	  cp $(ECO_FLOW)/3_repair.odb $@; \
+	fi
+
+$(eval $(call eco_stage,final,final.tcl,3_route.odb))
+
+$(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb
+	$(call stream,$(ECO_FLOW),$@,$(ECO_LOGS))
+
+$(ECO_FLOW)/routed.png: $(ECO_FLOW)/final.odb scripts/layout_image.tcl scripts/layout_view.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(ECO_FLOW) IMAGE_RESOLUTION=0.2 IMAGE_WIRES=0 \
+	  IMAGE_DB=final.odb IMAGE_FILE=$@ IMAGE_HIGHLIGHT=$(ECO_FLOW)/added_cells.txt \
+	  openroad -no_init -exit scripts/layout_image.tcl > $(ECO_LOGS)/routed_image.log 2>&1
+
+eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/routed.png
+
+# the removed cells that the ECO's frozen placement allows, from the ECO stage's report
+eco-frozen: $(ECO_FLOW)/1_netlist.odb
+	$(PYTHON) eco/frozen.py $(ECO_FLOW)/reports/netlist.txt $(RELEASED) > signoff/icc_clamp.frozen.toml
+
+ECO_CHECKS := CHECK_BUILD=$(ECO_FLOW) CHECKS_DIR=$(ECO)/checks RTL_DIR=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO)/views
+
+eco-checks: eco
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+eco-views: eco
+	$(MAKE) --no-print-directory check-models check-pins $(ECO_CHECKS)
+
+eco-signoff: eco
+	status=0; \
+	signoff run $(ECO_CONFIG) --out $(ECO)/signoff/icc-clamp -j $(NUM_CORES) $(if $(RECORD),--record) 2>&1 \
+	  | tee $(ECO_LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+	exit $$status
+endif

@@ -77,3 +77,83 @@ The plan was reviewed before design work began, against the requirements alone, 
      - medium
      - After a pixel reset a stage is outside blanking and needs ``BLANK_CLOCKS`` clocks without a valid pixel, and ``BLANK_CLOCKS`` resets to 65535.
      - Bench run ``r5_blanking`` and the table stages' unit benches.
+
+Release 1.1
+-----------
+
+The output clamp of release 1.1 was reviewed the same way, against the requirements and the changed plan and interface document, before its RTL was written. The review worked reversed bounds, a commit at the frame edge, writes in and just after the pending window, pixel resets in mid-frame and during a write, and the path into the output register. The changes below were made in the specification, and the RTL was written from it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - With L = 3000, H = 1000 and y = 500, a selection that tests y < L first gives 3000, not 1000. The text named the three choices but not their order.
+     - medium
+     - z = min(max(y, L), H), stated once, and as a selection: H when y > H or L > H, else L when y < L, else y.
+     - Bench run ``clamp`` with ten bound pairs, reversed, equal and extreme ones among them. Model tests of both bounds and their neighbours. The faults ``reversed_ignored``, ``compare_lsb`` and ``low_off_by_one`` fail that run.
+   * - C2
+     - The general swap rule loads an active copy when the swap bit enters the stage that uses it, with a multiplexer for the swap pixel. The clamp loads one clock earlier and has no multiplexer, which the text did not say.
+     - low
+     - The general rule names its multiplexer, and the clamp is stated as the one exception.
+     - Bench run ``clamp``: the old frame's last pixel and the new frame's first run back to back with the same data under ten bound pairs. The fault ``active_early`` fails it.
+   * - C3
+     - The interface called qualify the last unit with coefficients and named the staged load by a clock that can be read as one edge early.
+     - low
+     - Qualify is the last unit whose coefficients need no staged copy, and the staged load is named by its edge, the one that ends the pending window.
+     - The 1.0 commit runs (``r6_commit``), unchanged and passing on 1.1, and the ``clamp`` run's writes around the window.
+   * - C4
+     - A clamp that decodes the address as the table port does (high byte only) also answers 0x0024, and the ORed responses then mix ``MATRIX[1][1]`` with a bound.
+     - medium
+     - The bounds decode all 16 address bits and answer exactly 0x0004 and 0x0005, and their response is zero in every other clock.
+     - Bench run ``clamp``: writes to the neighbouring unmapped addresses answer ``ADDRESS``, and read-back returns 12 bits with the upper bits zero. The fault ``address_alias`` fails it.
+   * - C5
+     - The reset table named shadow and active copies only, so the staged copies, the new swap bits and the clamp's response had no stated reset.
+     - low
+     - The ``pix_rst_n`` row names them.
+     - Bench run ``clamp``: a pixel reset with a commit armed, then read-back of 0 and 0xfff and codes 0 and 4095 unclamped. The faults ``active_high_reset`` and ``shadow_low_reset`` fail it. The four-state simulation on the patched RTL.
+   * - C6
+     - New registers on stage-gated leaves would miss writes with no video, and many new sinks on one ungated leaf would slow it where run R5 had 14 ps of insertion and 3.6 ps of hold to spare.
+     - high
+     - The new registers sit on ungated leaves of ``pix_clk``, at most eight on a leaf, and the plan records the exception to the clock-gating rule.
+     - The ECO stage's leaf report, the clock tree check and sign-off's hold at FF on the ECO database, and the ``clamp`` run's writes and reads with no video.
+   * - C7
+     - The plan did not say whether the new registers join the scan chains, which would change the chain lengths of every copy.
+     - medium
+     - They are left out of the chains, with the untested stuck-at faults stated as a cost.
+     - The scan flush on the ECO database, with the released chain list.
+   * - C8
+     - The cited slack figure had no report, included the clock insertion, and treated the comparators as if in series.
+     - low
+     - The report is committed, the data path is given without insertion (215 ps), and the comparisons are side by side.
+     - runs/reports/r5-clamp-stage.txt, and sign-off's setup at SS on the ECO database.
+   * - C9
+     - "Behaves as release 1.0" is true of the video only. A ``READ`` of 0x0004 answers ``ADDRESS`` in 1.0 and ``OK`` in 1.1.
+     - low
+     - The sentence is limited to the video, and the read of 0x0004 is given as the way a host tells the releases apart.
+     - Bench run ``clamp``, and the 1.0 runs, whose unmapped addresses avoid 0x0004 and 0x0005.
+   * - C10
+     - A swap bit in re-encode's stage 4 drives nothing, so the register count was one too high.
+     - low
+     - Three swap bits are counted. The registered L > H flag, added for timing, brings the count to 89.
+     - The ECO's cone comparison, which lists 89 new registers.
+   * - C11
+     - The die's integration notes had nothing for 1.1: which views change, port timing, scan lengths and the register map.
+     - medium
+     - doc/integration.rst gains a section on 1.1.
+     - The model and pin checks on the 1.1 views.
+   * - C12
+     - The frame-edge rule for a ``COMMIT`` rests on an internal clock, and a broadcast reaches the last copy of a column about 22 ring clocks after the first, so copies can swap a frame apart.
+     - low
+     - Not changed for 1.1, because the same holds for every coefficient since 1.0. The integration notes state it.
+     - None beyond the ``clamp`` run's commits at the frame edge from the ports.
+   * - C13
+     - The plan said ``icc_config`` is not changed, but the ECO replaces the logic in front of its ``result``, ``result_data``, ``state`` and ``acknowledge`` registers.
+     - low
+     - Those registers are listed among the changed ones, and ``result_data`` keeps its crossing bound.
+     - The ECO's cone comparison, and sign-off's crossings and equivalence checks on the ECO database.

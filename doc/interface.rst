@@ -116,6 +116,8 @@ Video follows AXI4-Stream without ``tready``. A pixel is transferred at every ri
 
 Each pixel leaves on ``m_axis`` exactly 46 clocks after it is accepted. A pixel sampled at rising edge *n* of ``pix_clk`` is driven on ``m_axis`` from just after edge *n* + 45, so a receiver samples it at edge *n* + 46. The latency is the same for every format, gap pattern, coefficient and table content. ``m_axis_tuser`` and ``m_axis_tlast`` leave with their pixel.
 
+From release 1.1 on, every 12-bit component code of every output pixel, after the re-encode rounding and its saturation to 0 and 4095, leaves as min(max(code, ``CLAMP_LOW``), ``CLAMP_HIGH``), and as ``CLAMP_HIGH`` when ``CLAMP_LOW`` is above ``CLAMP_HIGH`` (Register map). The clamp does not touch ``m_axis_tvalid``, ``m_axis_tuser`` or ``m_axis_tlast`` and does not change the latency. At the reset values, 0 and 4095, every code passes unchanged, so the video of a copy whose clamp is never written is that of release 1.0. The ring sees the change: a ``READ`` of 0x0004 answers ``ADDRESS`` in release 1.0 and ``OK`` in release 1.1, which tells a host the release, since the block has no version register.
+
 While ``m_axis_tvalid`` is low, ``m_axis_tdata`` holds the value of the last valid output pixel and ``m_axis_tuser`` and ``m_axis_tlast`` are low. Before the first output pixel after power-up, ``m_axis_tdata`` is undefined.
 
 Input ``tuser`` and ``tlast`` are ignored while ``s_axis_tvalid`` is low.
@@ -134,7 +136,7 @@ Each domain has its own active-low reset, synchronized in its own domain by two 
      - Effect
    * - ``pix_rst_n``
      - 40 ns
-     - Clears the pixel pipeline's valid and marker bits, the request handshake's pixel side, the commit state and the blanking counters. Sets every coefficient register, shadow and active, to its reset value and ``blank_clocks`` to 65535. Table contents are kept.
+     - Clears the pixel pipeline's valid and marker bits, the request handshake's pixel side, the commit state and the blanking counters. Sets every coefficient register, shadow and active (and staged, for the clamp bounds of release 1.1), to its reset value and ``blank_clocks`` to 65535. In release 1.1 it also clears re-encode's swap bits and the clamp's response. Table contents are kept.
    * - ``ring_rst_n``
      - 40 ns
      - Clears the ring node: frame assembly, forwarding, status flags, the result copy and the request register. The pixel domain is not affected.
@@ -321,6 +323,16 @@ Addresses are 16 bits. Every coefficient register has a shadow copy, which ``WRI
      - 16
      - 0xffff
      - Clocks without a valid pixel after which a table stage is in vertical blanking
+   * - 0x0004
+     - ``CLAMP_LOW``
+     - 12
+     - 0
+     - Release 1.1. Lowest output code. Every output code below it leaves as ``CLAMP_LOW``.
+   * - 0x0005
+     - ``CLAMP_HIGH``
+     - 12
+     - 0xfff
+     - Release 1.1. Highest output code. Every output code above it leaves as ``CLAMP_HIGH``. When ``CLAMP_LOW`` is above ``CLAMP_HIGH``, every code leaves as ``CLAMP_HIGH``.
    * - 0x0010 + c
      - ``GAIN[c]``
      - 16
@@ -372,12 +384,14 @@ Addresses are 16 bits. Every coefficient register has a shadow copy, which ``WRI
      - none
      - Entry e of table t = 3s + c, stage s (0 linearize, 1 log encode, 2 re-encode), component c
 
-Hue vectors exist for i from 0 to ``HUE_VECTORS`` - 1 (4 in this build). Registers are written from the low bits of the data field, and the other bits are ignored and read as 0. Table words are 32 bits. Each table word holds its base in bits 15:0 and its slope in bits 31:16.
+Hue vectors exist for i from 0 to ``HUE_VECTORS`` - 1 (4 in this build). ``CLAMP_LOW`` and ``CLAMP_HIGH`` exist from release 1.1 on, and answer exactly at 0x0004 and 0x0005. In release 1.0, 0x0004 and 0x0005 have no register and answer ``ADDRESS``. The clamp bounds are coefficient registers like the others: a ``WRITE`` and a ``READ`` reach the shadow copy, a write is refused with ``PENDING`` while a commit is pending, a ``READ`` returns the shadow copy in bits 11:0 with bits 31:12 zero, and a pixel reset sets the shadow, active and staged copies (Commit) to 0 and 0xfff. Registers are written from the low bits of the data field, and the other bits are ignored and read as 0. Table words are 32 bits. Each table word holds its base in bits 15:0 and its slope in bits 31:16.
 
 Commit
 ~~~~~~
 
-A ``COMMIT`` arms the swap. The next pixel accepted with ``s_axis_tuser`` set carries the swap down the pipeline, and each unit changes to its new active set exactly at that pixel, so every pixel of the old frame uses the old set and every pixel of the new frame the new one. The commit is pending from the ``COMMIT`` until the swap has left the last unit with coefficients (qualify), 41 clocks after the start-of-frame pixel is accepted. While it is pending, a write to any address below 0x1000 other than ``STATUS`` and ``BLANK_CLOCKS`` is refused with ``PENDING``, whether or not a register answers there, because ``icc_config`` refuses it before any unit decodes it. A write to ``STATUS`` answers ``ADDRESS`` at any time. ``READ``, table writes and ``BLANK_CLOCKS`` writes are allowed. A second ``COMMIT`` while one is pending is accepted and changes nothing. A ``COMMIT`` or ``CANCEL`` executed in the clock in which a start-of-frame pixel is accepted acts as if it came after that pixel. A ``CANCEL`` withdraws an armed commit that has not started; after the start-of-frame pixel has been accepted it is refused with ``PENDING`` and the swap completes. A ``CANCEL`` with nothing pending is accepted and changes nothing. Bit 0 of ``STATUS`` shows a pending commit.
+A ``COMMIT`` arms the swap. The next pixel accepted with ``s_axis_tuser`` set carries the swap down the pipeline, and each unit changes to its new active set exactly at that pixel, so every pixel of the old frame uses the old set and every pixel of the new frame the new one. The commit is pending from the ``COMMIT`` until the swap has left qualify, the last unit whose coefficients need no staged copy, 41 clocks after the start-of-frame pixel is accepted. While it is pending, a write to any address below 0x1000 other than ``STATUS`` and ``BLANK_CLOCKS`` is refused with ``PENDING``, whether or not a register answers there, because ``icc_config`` refuses it before any unit decodes it. A write to ``STATUS`` answers ``ADDRESS`` at any time. ``READ``, table writes and ``BLANK_CLOCKS`` writes are allowed. A second ``COMMIT`` while one is pending is accepted and changes nothing. A ``COMMIT`` or ``CANCEL`` executed in the clock in which a start-of-frame pixel is accepted acts as if it came after that pixel. A ``CANCEL`` withdraws an armed commit that has not started; after the start-of-frame pixel has been accepted it is refused with ``PENDING`` and the swap completes. A ``CANCEL`` with nothing pending is accepted and changes nothing. Bit 0 of ``STATUS`` shows a pending commit.
+
+The clamp bounds (release 1.1) act in re-encode's output register, four clocks after the swap has left qualify, so they reach their active copy through a staged copy of their own. The staged copy is loaded from the shadow copy at the edge at which the swap enters re-encode, the edge that ends the pending window. The pending window therefore still ends 41 clocks after the start-of-frame pixel is accepted, and a write accepted after it ends changes only the shadow copy, for the next commit.
 
 Tables and blanking
 ~~~~~~~~~~~~~~~~~~~

@@ -58,7 +58,7 @@ Each pixel is three 12-bit codes, R, G and B. The units follow each other in the
      - ``icc_reencode``
      - 3
      - 5
-     - SRAM, read register, interpolation (2), output register
+     - SRAM, read register, interpolation (2), output register (with the clamp from release 1.1)
 
 The latency is 46 clocks from the edge that accepts a pixel to the edge at which the receiver samples it, against the limit of 56. The plan's budget was 42. Linearize took two more clocks, grade one and gain one, because their fixed-point sum, saturation tree and product missed the period at synthesis or placement (runs/synthesis-timing.rst). 10 clocks of margin remain. A table stage's SRAM takes two of its clocks: the SRAM's own input register and the read register. The address register belongs to the unit before it, and a 2:1 multiplexer between that register and the SRAM pins lets the configuration bus reach the port in clocks with no valid pixel.
 
@@ -205,10 +205,18 @@ The 16-bit code x gives the SRAM address x[15:8] and the weight t = x[7:0]. The 
 
     y = clamp(rne(256 * b + s * t, 12), 0, 4095)
 
+From release 1.1 on, with the bounds L = ``CLAMP_LOW`` and H = ``CLAMP_HIGH`` (12 bits each), the output code is
+
+    z = min(max(y, L), H)
+
+which gives H for every y when L > H. As a selection, z is H when y > H or L > H, else L when y < L, else y. At the reset values L = 0 and H = 4095, z = y for every y.
+
 Coefficient swap
 ----------------
 
-Every unit keeps each coefficient in a shadow register and an active register. The swap bit travels with the start-of-frame pixel that follows a commit. A coefficient that a unit uses in its stage k is copied from shadow to active when the swap bit enters stage k, so the pixel with the swap bit and every later pixel see the new value in every stage, and every earlier pixel sees the old one.
+Every unit keeps each coefficient in a shadow register and an active register. The swap bit travels with the start-of-frame pixel that follows a commit. A coefficient that a unit uses in its stage k is copied from shadow to active when the swap bit enters stage k, and in that clock a multiplexer gives the swap pixel the shadow value, so the pixel with the swap bit and every later pixel see the new value in every stage, and every earlier pixel sees the old one.
+
+The clamp bounds (release 1.1) are the one exception. They are used in re-encode's stage 5, the output register, which the swap bit enters four clocks after it leaves qualify. The commit stops being pending when the swap bit leaves qualify (interface document, Commit), so a shadow copy may change again before the swap bit reaches stage 5. Each bound therefore has a third, staged copy: it is loaded from the shadow copy at the edge at which the swap bit enters re-encode's stage 1, which ends the pending window, and the active copy is loaded from the staged copy at the edge at which the swap bit enters stage 4. The active copy then holds the new bounds in the clock in which the swap pixel goes through the clamp into the output register, while the pixel ahead of it has already been loaded with the old ones, so no selection between copies lies in the output path. A write accepted after the pending window reaches only the shadow copy. The staged copy is loaded from re-encode's input swap bit and the active copy from the swap bit of stage 3, so re-encode carries three swap bits. A pixel reset sets all three copies to the reset values and clears the swap bits, so a swap that is in re-encode when the reset comes is lost with its frame.
 
 Clocks, resets and modes
 ------------------------
@@ -282,7 +290,7 @@ The netlist is full scan, with eight chains. Chains 0 to 6 hold the pixel domain
 
 The scan ports stand in the RTL with their outputs tied low. The flow swaps each flip-flop for its scan twin before placement and stitches the chains by location after global placement. ``scan_en_out`` and ``test_mode_out`` are buffered copies of their inputs, so that a column shares them by abutment.
 
-Clock gates are instantiated in the RTL through ``icc_clock_gate``, a wrapper of the kit's ICG cell with its test input on ``test_mode``. Each pipeline stage's data registers share one gate, enabled by the valid bit that enters the stage. Each unit's shadow and active coefficient banks have gates on their write and swap strobes, and each SRAM's chip enable is high only for a read or a write.
+Clock gates are instantiated in the RTL through ``icc_clock_gate``, a wrapper of the kit's ICG cell with its test input on ``test_mode``. Each pipeline stage's data registers share one gate, enabled by the valid bit that enters the stage. Each unit's shadow and active coefficient banks have gates on their write and swap strobes, and each SRAM's chip enable is high only for a read or a write. The clamp bounds of release 1.1 are the exception: they load through enables on the free clock, so that the ECO adds no gated branch to the released tree.
 
 Clock tree
 ----------
@@ -337,3 +345,33 @@ RTL freeze
 The RTL is frozen at commit 82e2ad2, whose last change registered the table stages' blanking comparison for placement timing. The outline is fixed with it at 243.0 by 97.2 um, and the sign-off limits hold the die area to that figure. A later RTL change needs a reason from a report, a review or a failing test.
 
 After the freeze, the tie repair at placement showed 14 registers whose inputs are tied to zero, so they were removed from the RTL with the function unchanged. They were the three low bits of each aligned base in linearize, and in grade two Booth digit select bits that are never set and bit 28 of each carry row of the saturation products, whose sum stays below 2^28.
+
+Release 1.1: output clamp
+-------------------------
+
+Release 1.1 adds the output clamp (Re-encode, and the interface document's register map) to the released layout of 1.0. The change is made as a functional ECO on the routed database of 1.0, not as a new implementation, so that every released cell, wire, pin and figure that the change does not need to touch stays as it was handed off.
+
+Logic
+~~~~~
+
+The clamp sits in re-encode's last stage, between the stage-4 registers (quotient and tie) and the output register. In 1.0 that stage holds only the tie correction and the saturation to 12 bits. In run R5 its worst data path, from the launch register's clock pin to the output register, takes 215 ps at SS, with 540 ps of setup slack (runs/reports/r5-clamp-stage.txt). The clamp adds, per component, the comparisons y < L and y > H, side by side behind the saturation, and a three-way selection of L, H or y whose select drives 12 bits. L > H is compared on the staged copies and registered with the active copies, so it adds only an OR to the output path. The added depth is one 12-bit comparator, the select decode and the multiplexer, 8 to 11 gates or 250 to 350 ps at SS with the wire from the stage-4 registers to the output registers. That leaves about 200 ps, so the clamp needs no new pipeline stage and the latency stays 46 clocks. The configuration decode into the 24 shadow load enables is a new register-to-register path, timed with the rest at sign-off.
+
+The new registers are the shadow, staged and active copies of both bounds (72 flip-flops), the registered L > H (1), the swap bits through re-encode's first three stages (3), and the clamp's response to the configuration bus, valid and 12 data bits (13), 89 in all. The bounds decode all 16 bits of the configuration bus address directly from ``icc_config``'s bus registers and answer exactly 0x0004 and 0x0005, in the clock after ``cfg_valid``, as the table port does. Their response valid and data are zero in every other clock, because the units' responses are ORed. The registers load through enables, not clock gates, so the change adds no gated branch to the clock tree. Each new flip-flop joins an ungated leaf net of ``pix_clk`` near it, with at most eight new sinks on a leaf, so that the leaf's delay and the released registers on it move by a few picoseconds. The ECO stage reports the leaves it used, and the clock tree check and sign-off's hold check at FF run on the ECO database. The RTL of ``icc_config`` is not changed, because it already refuses every write below 0x1000 while a commit is pending. The clamp's response joins re-encode's, however, and the OR in front of ``icc_config``'s ``result``, ``result_data``, ``state`` and ``acknowledge`` registers gains an input, so those registers are changed registers of the ECO. ``result_data`` keeps its crossing bound to the ring domain.
+
+The new registers are not stitched into the scan chains. Stitching them would change the released chain lengths, and so the scan patterns of the die, which chains twelve copies by abutment. They are loaded and observed only through the functional path, and the stuck-at faults of the clamp logic that only scan would reach stay untested in production.
+
+Implementation as an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 RTL, bench, model, constraints and flow stay as they are, and ``make signoff`` still rebuilds 1.0 and its figures. The change lives in ``eco/``: patches of the RTL, the model, the bench and the design description, which ``make`` applies to a copy in the build folder, and the ECO stage, which works on the released routed database.
+
+* The patched RTL is synthesized with the settings of 1.0 but one. The 1.0 mapping script of ABC built each of the clamp's comparisons as a ripple of ten MAJ cells, about 280 ps at SS, because it judges a stage against the whole period without clock insertion or wires, and the placed path then missed by 145 ps. The ECO netlist is mapped with ABC's delay script (the flow's ``ABC_AREA`` setting, whose script maps for delay) at a target of 420 ps, which leaves 21 MAJ cells in the changed cones and brought the placed miss to 56 ps before repair. Only the changed cones are taken from this netlist, so the setting reaches nothing else of the layout.
+* Registers keep their names, so each register of the new netlist can be compared with its namesake in the 1.0 netlist. Yosys maps the whole flat design again after any change, so the structure of almost every cone differs, although its function does not (4,910 of 7,773 registers in this change). A register is therefore changed when its input cone reads a new register, or when its cone, back to registers, ports and SRAM outputs, gives another value than the 1.0 cone on any of 5,120 input vectors, drawn with a one at chances from 1/32 to 31/32 so that wide conditions are met. Every new register is changed too. Sign-off's equivalence check then proves the result against the new netlist, register by register.
+* On the released database, the changed registers' data inputs are cut, and every cell left with no load is removed. The changed registers' cones of the new netlist are then copied in, connected at their edges to the released nets of the same registers, ports and SRAM pins. So only the logic behind changed registers is replaced, and all else, including what such a cone shares with unchanged registers, stays in place.
+* New cells are put at the mean of the cells they connect to and legalized into free sites with every released cell fixed. Each new register joins the nearest ungated leaf of ``pix_clk`` that has taken fewer than eight.
+* Only nets whose connections changed lose their wires. The detailed router reworks every routed net that it is given, so the changed nets are routed in a scratch session in which every other routed net is held as a special net, whose wires the router keeps as obstacles. A held net whose M1, V1 or M2 shapes cross a new cell would block that cell's pins, so it is released and routed again too. The new wiring is spliced into the database's DEF, which is read back.
+* Timing is then repaired on extracted parasitics. Only the new cells and the changed nets may change. Where the new sinks on a leaf make a released path miss hold, a delay cell goes in front of that endpoint. The nets that the repair changed are routed again the same way, and fill, the GDS and the picture follow. Released fill stays wherever no new cell took its sites.
+* Why so: a new implementation would move every cell and wire and repeat 1.0's sign-off from nothing, and the die would have to take a new layout of every copy. The ECO keeps the ports, pins, pin order, outline and, except for the removed cells, the placement of 1.0, and its own sign-off proves that.
+
+The ECO's own sign-off (``signoff/icc_clamp.toml``) holds the ports, pins, pin order, outline and placement of 1.0 frozen, and bounds the size of the change by goals derived from the synthesized change (build/eco/flow/reports/cones.txt). The patched netlist differs from 1.0 in 74 changed and 89 new registers, whose cones hold 1,520 cells, so the ECO adds 1,609 cells before repair. The bound on added cells is 1,770, which leaves 10% for the repair's buffers and delay cells. No released cell may move. The change connects 2,354 nets anew, 743 of them released nets that lose their wires. Releasing the nets that cross the new cells' sites and routing again the nets of each spacing violation can reroute as many again, so the bound on rerouted nets is three times the changed nets, 7,062, a tenth of the block's 73,041 nets. The 440 released cells that the ECO removes are the 1.0 logic in front of the changed registers. Sign-off's frozen placement counts each removal, so they are listed by name in ``signoff/icc_clamp.frozen.toml``, which ``make eco-frozen`` writes from the ECO stage's report.
+

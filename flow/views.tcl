@@ -403,7 +403,7 @@ if {[exec git status --porcelain --untracked-files=no] ne ""} {
 set channel [open $views_dir/icc_latency.txt w]
 puts $channel "# written by flow/views.tcl and flow/views_lib.tcl"
 puts $channel "commit        $commit"
-puts $channel "database      [file normalize $database]"
+puts $channel "database      $database"
 puts $channel "md5           [lindex [exec md5sum $database] 0]"
 puts $channel "parasitics    $source"
 puts $channel "latency       [lindex $latency 0] pix_clk cycles, s_axis to m_axis (registers on every video path)"

@@ -12,5 +12,13 @@ if {[info exists ::env(IMAGE_LAYERS)]} {
     }
   }
 }
+# cells named in a file, such as an ECO's new cells, in the first highlight colour
+if {[info exists ::env(IMAGE_HIGHLIGHT)]} {
+  set channel [open $::env(IMAGE_HIGHLIGHT)]
+  foreach name [split [string trim [read $channel]] \n] {
+    gui::highlight_inst $name 0
+  }
+  close $channel
+}
 gui::fit
 save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE_FILE)

@@ -1,0 +1,145 @@
+source flow/open.tcl
+open_design 2_route.odb $timing_corners
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+
+foreach corner [dict keys $timing_corners] {
+  read_spef -corner $corner $build_dir/2_route.spef
+}
+read_flow_constraints
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+proc read_list {file} {
+  set channel [open $file]
+  set items [split [string trim [read $channel]] \n]
+  close $channel
+  return $items
+}
+
+proc write_list {file items} {
+  set channel [open $file w]
+  if {[llength $items]} {
+    puts $channel [join [lsort $items] \n]
+  }
+  close $channel
+}
+
+proc connections {net} {
+  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+}
+
+set added [read_list $build_dir/1_added.txt]
+set reroute {}
+set repaired {}
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  # Only the new cells and the nets whose connections changed may be repaired, and the repair's cells then move into
+  # free sites with every other cell fixed.
+  set new_cells {}
+  foreach name $added {
+    dict set new_cells $name 1
+  }
+  set changed_nets {}
+  foreach name [read_list $build_dir/1_touched.txt] {
+    dict set changed_nets $name 1
+  }
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  foreach net [$block getNets] {
+    if {![dict exists $changed_nets [$net getName]] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+    }
+  }
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  set nets_before {}
+  foreach net [$block getNets] {
+    dict set nets_before [$net getName] [connections $net]
+  }
+  # The resizer reports its changes to the global router, which must be started first. Its routes are not used.
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_global_routing_layer_adjustment $signal_layers $route_adjustment
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+
+  # The new registers load the leaves of the released tree a little, so a released path can miss hold. A delay cell
+  # goes in front of each such endpoint, and the hold repair then sees only the new paths.
+  set delays 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    set name [get_full_name $pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {![$net isDoNotTouch]} {
+      continue
+    }
+    $net setDoNotTouch 0
+    $inst setDoNotTouch 0
+    incr delays
+    insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -location [lmap value [$inst getLocation] {
+      expr {$value / 1000.0}
+    }] -buffer_name eco_hold_delay_$delays -net_name eco_hold_net_$delays
+    $net setDoNotTouch 1
+    $inst setDoNotTouch 1
+    puts "eco: delay cell before $name"
+  }
+  repair_hold 0.0
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+
+  foreach net [$block getNets] {
+    set name [$net getName]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [connections $net]}]
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![dict exists $before [$cell getName]]
+          || [dict get $before [$cell getName]] ne [list [[$cell getMaster] getName] [$cell getLocation]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend reroute $name
+    }
+  }
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      lappend added $name
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      lappend repaired $name
+    }
+  }
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  check_placement -verbose
+  puts "eco: the repair changed [llength $reroute] nets"
+}
+write_list $build_dir/3_added.txt $added
+write_list $build_dir/3_reroute.txt $reroute
+write_list $build_dir/3_repaired.txt $repaired
+
+save_design 3_repair.odb

@@ -364,12 +364,11 @@ $(ECO_FLOW)/1_netlist.odb: $(ECO_KEYS)/1_netlist.key
 
 # routing of the changed nets alone, against the router's checker on the released database
 HELD_ROUTE := eco/route.sh eco/unroute.tcl eco/route_held.tcl eco/splice_def.py eco/read_def.tcl eco/kit.tcl \
-  eco/check_drc.tcl eco/new_violations.py
+  eco/check_drc.tcl eco/check_drc.sh eco/new_violations.py
 
-$(ECO_FLOW)/released_drc.rpt: $(RELEASED) eco/check_drc.tcl
+$(ECO_FLOW)/released_drc.rpt: $(RELEASED) eco/check_drc.tcl eco/check_drc.sh
 	mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_FLOW) ECO_DB=../../flow/final.odb ECO_REPORT=released_drc.rpt $(OPENROAD) eco/check_drc.tcl \
-	  2>&1 | tee $(ECO_LOGS)/released_check_drc.log
+	BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/check_drc.sh ../../flow/final.odb released_drc.rpt
 
 $(ECO_KEYS)/2_route.key: $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt FORCE
 	@$(STAMP) $@ $(HELD_ROUTE) $(COMMON) $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt

@@ -209,6 +209,43 @@ Port constraints
 
 ``icc_func.sdc`` and ``icc_shift.sdc`` are the sign-off constraints with every variable, expression and procedure call of the source replaced by its value, so that they read without the project's scripts. Where the source measures a port delay from the mean clock arrival at the registers, the written file names the clock pin of the register nearest that mean at every corner with ``-reference_pin``. Its header names that register and gives the mean arrival at each corner, which turns a budget into a delay from the macro's clock pin. ``make views`` reads each written file back on the netlist in a plain OpenSTA and stops unless it gives the same constraints as the source. ``set_units`` fixes picoseconds and femtofarads.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the output clamp (interface specification, Register map and Video) as an ECO on the routed layout
+of 1.0. ``make eco-views`` writes its views into build/eco/views from build/eco/flow/final.odb, with the same files
+and checks as above. For the die the following changes and stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 1.1 against 1.0
+   * - Ports, pins, pin order, outline, supply straps
+     - unchanged, held by the ECO's sign-off (frozen ``ports``, ``pins``, ``pin_order`` and ``outline``), so the
+       abstract's pins and the column and stacking rules above stand
+   * - Placement
+     - every released cell keeps its place. 440 cells of the logic in front of the changed registers are removed and
+       new cells sit in former fill sites
+   * - Netlist, GDS, parasitics
+     - changed: the clamp and its registers, the new logic in front of ``m_axis_tdata`` and of ``icc_config``'s
+       result, and the nets that were routed again
+   * - Timing models
+     - written again from the ECO database. ``m_axis_tdata`` keeps its registers and their clock branch, so its
+       clock-to-output moves only with the routing of its nets
+   * - Latency and throughput
+     - 46 clocks and one pixel per clock, as before
+   * - Register map
+     - ``CLAMP_LOW`` (0x0004) and ``CLAMP_HIGH`` (0x0005) exist. At their reset values the video equals that of 1.0.
+       A ``READ`` of 0x0004 answers ``ADDRESS`` in 1.0 and ``OK`` in 1.1, which tells a host the release
+   * - Scan
+     - chains, their order and lengths are unchanged. The 89 new registers are not on a chain
+   * - Commit
+     - unchanged, as for every coefficient since 1.0: a broadcast ``COMMIT`` reaches the last copy of a column about
+       22 ring clocks after the first, so copies that share a start of frame can take new coefficients one frame
+       apart unless the host commits in vertical blanking
+
 What was run
 ------------
 

@@ -1,2 +1,15 @@
 read_db $::env(BUILD_DIR)/$::env(ECO_DB)
-drt::check_drc -output_file $::env(BUILD_DIR)/$::env(ECO_REPORT)
+set block [ord::get_db_block]
+set strip $::env(ECO_STRIP)
+set strips $::env(ECO_STRIPS)
+
+# The router's checker takes over 40 GB on the whole die, so it runs on one of several strips, which overlap by 1 um.
+set die [$block getDieArea]
+set overlap [[ord::get_db_tech] getDbUnitsPerMicron]
+set width [expr {([$die xMax] - [$die xMin]) / $strips}]
+set left [expr {max([$die xMin], [$die xMin] + $strip * $width - $overlap)}]
+set right [expr {min([$die xMax], [$die xMin] + ($strip + 1) * $width + $overlap)}]
+foreach net [$block getNets] {
+  $net clearGuides
+}
+drt::check_drc -output_file $::env(BUILD_DIR)/$::env(ECO_REPORT) -box [list $left [$die yMin] $right [$die yMax]]

@@ -18,8 +18,7 @@ route_round() {
   python3 eco/splice_def.py "$flow/${name}_open.def" "$flow/${name}_routed.def" "$flow/${name}_rerouted.txt" \
     > "$flow/${name}_route.def"
   ECO_STAGE=$name "${openroad[@]}" eco/read_def.tcl > "$flow/logs/${name}_read_def.log" 2>&1
-  ECO_DB=${name}_route.odb ECO_REPORT=${name}_drc.rpt "${openroad[@]}" eco/check_drc.tcl \
-    > "$flow/logs/${name}_check_drc.log" 2>&1
+  eco/check_drc.sh "${name}_route.odb" "${name}_drc.rpt"
   python3 eco/new_violations.py "$flow/released_drc.rpt" "$flow/${name}_drc.rpt" > "$flow/${name}_violators.txt"
 }
 

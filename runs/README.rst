@@ -117,9 +117,31 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - 9,916
      - clean-make-signoff.rst
 
+   * - E1
+     - ffbe2b7 (development scripts)
+     - release 1.1 ECO on a copy of R5, GDS and sign-off
+     - +6.9
+     - 0
+     - 1.2
+     - 0
+     - 545 spacing (sign-off's routing check), 124 (deck, 50 of 250 windows)
+     - 10,024
+     - release-1-1-eco.rst
+   * - R6
+     - 066f1fb, then ffbe2b7 and dab9f9f
+     - 1.0 sign-off from a clean checkout, then the 1.1 ECO, stopped in its spacing rounds
+     - 1.0 as R5
+     - 0
+     - 1.0 as R5
+     - 0
+     - 1.0: 0; 1.1: not reached
+     - 1.0 as R5
+     - release-1-1-eco.rst
+
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
 
 The pictures in images/ are made by ``scripts/layout_image.tcl``: placed.png from the placed database of run P3, and
 routed.png with its larger copy routed_large.png (``make final``, build/flow/routed.png) from the routed database of
-run R5, with the M4 and M5 wires alone. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for run
+run R5, with the M4 and M5 wires alone. eco.png shows the development ECO database of run E1 with the cells that the
+ECO added highlighted (``make eco``, build/eco/flow/routed.png). runs/signoff.csv holds the figures that ``signoff run --record`` wrote for run
 R5, and reports/ holds excerpts of its sign-off, routed timing, clock tree and own checks.

@@ -1,0 +1,101 @@
+Release 1.1: the output clamp as an ECO
+=======================================
+
+Release 1.1 adds the output clamp to the routed database of run R5 as a functional ECO (doc/plan.rst, Release 1.1).
+The development runs below, on a copy of R5's build, found the method. Run R6 is the release run.
+
+Development
+-----------
+
+**Which registers changed.** Yosys maps the whole flat design again after any RTL change, so a structural comparison
+of the two netlists marked 4,302 of 7,685 registers changed for a one-bit edit, although the unchanged RTL synthesized
+twice gave identical files. The comparison (eco/cone_diff.py) therefore simulates each register's input cone in both
+netlists on 5,120 vectors. With even bits only 10 of the 32 ``result_data`` registers came out changed, because the
+difference needs seven response valids low at once. Blocks of vectors with a one at chances from 1/32 to 31/32, and
+the rule that a register reading a new register has changed, gave 74 changed and 89 new registers, which sign-off's
+equivalence check then proved.
+
+**The comparators.** With 1.0's settings ABC built each clamp comparison as a ripple of ten MAJ cells, and the
+placed path into ``m_axis_tdata`` missed by 145 ps at SS. A tree written in the RTL was mapped back into the ripple.
+ABC's delay script (``ABC_AREA = 1``) at a 420 ps target left 21 MAJ cells in the changed cones, and the placed miss
+fell to 56 ps, which the repair on extracted parasitics closed with 15 resized cells (12 of them to SLVT).
+
+**Routing only the changed nets.** Given the released database, the detailed router reworked every routed net: its
+first pass took as long as 1.0's full route, and the log showed the same 635,000 guides. In a scratch session with
+every other routed net held as a special net, it routed the 3,608 changed and released nets in about 15 minutes with
+no violation of its own. Sign-off then found 545 spacing violations (corner spacing on M2 and M3, end-of-line
+keep-out) between new and held wires, because the router checks those rules only between the nets that it routes.
+Drawing held wires 20 nm wider made 22,461 violations in the first pass, so that was dropped. The router's own
+checker (``drt::check_drc``) finds the same violations on the full database, and 696 more that the released layout
+already has and sign-off accepts. The nets of each violation that the released layout lacks are now routed again,
+both sides unheld, in rounds until the checker finds nothing new.
+
+**Hold on released paths.** The new registers sit on ungated leaves of ``pix_clk``, at most eight on a leaf. Two
+released endpoints then missed hold at FF by 3.4 and 1.2 ps, and a delay cell now goes in front of each.
+
+**Tool faults met.** ``repair_timing`` on a database read from DEF crashed in the global router's callback
+(``GRouteDbCbk``) until the router was started with ``global_route -start_incremental``. The checker took 42 GB on
+the whole die, and the kernel stopped it in the first attempt of run R6 while another job ran, so it now runs on
+four overlapping strips (21 GB each).
+
+Run E1
+------
+
+E1 carried the change into a copy of R5's routed database with the development scripts and ran the whole of
+``signoff run`` on it, with a copy of signoff/icc_clamp.toml pointed at that database (reports/e1-signoff.txt).
+25 checks passed and six failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R6, 1.0 (as R5)
+     - E1, 1.1
+   * - Setup, ``func`` SS / TT / FF (ps)
+     - +9.0 / +189.0 / +263.1
+     - +6.9 / +171.4 / +250.7
+   * - Hold, ``func`` SS / TT / FF (ps)
+     - +21.6 / +11.9 / +3.6
+     - +23.4 / +13.3 / +1.2
+   * - Setup at SS and hold at FF, ``shift`` (ps)
+     - +321.4, +3.6
+     - +218.7, +1.2
+   * - Cells added, removed, resized, moved
+     -
+     - 1,611, 440, 0, 0
+   * - Nets rerouted
+     -
+     - 4,015
+   * - Cell area (um2), utilization
+     - 9,916, 59.6%
+     - 10,024, 60.0%
+   * - Power at TT on the workload (mW)
+     - 23.6
+     - 23.6
+   * - pix_clk mean register arrival and skew, SS (ps), sign-off's figures
+     - 276.4, 53.5
+     - 276.1, 63.7
+
+The eight new sinks on some ungated leaves raised sign-off's pix_clk skew by 10 ps. The added cells sit in two
+clusters (images/eco.png): the clamp between the re-encode stage-4 registers and the
+output registers, and the new response logic beside ``icc_config``'s result registers in the middle of the die.
+The failures were the routing and DRC spacing between new and held wires, the supply pins of 2 delay cells and of
+the fill that came back after the DEF round trip (and with them the drop), two video inputs read ahead of their port
+buffers, and the missing record. Of these, the supply rules and the port buffers are fixed in the scripts but have
+not been run through sign-off again.
+
+The deck also ran with seeds 1, 2 and 3 on E1's GDS, each in its own ``--out`` folder (``signoff run ... --only drc
+--seed N``). ``scripts/drc_windows.py`` counts the windows from the clips that each run leaves: the four runs covered
+139 distinct windows of the die's 250 (50, then 41, 30 and 18 not seen before). Every run failed on the same kind of
+marker, corner-to-corner spacing on M2 and M3 and spacing on M4 and M5, at the new wires, and no other rule failed.
+The script fails on a folder without clips or report.
+
+Run R6
+------
+
+R6 started as the release run: ``make signoff`` with 8 threads in a clean checkout of 066f1fb, with build/ in an
+empty folder and an empty home folder, built 1.0 from synthesis and signed it off (SIGNOFF PASS, 28 checks, lock
+included, every own check passing, figures equal to R5's). Its ECO stage then stopped when the router's checker ran
+out of memory while another job ran. After the checker moved to strips (dab9f9f), ``make eco-signoff`` continued in
+the same build folder. The ECO rebuilt nothing of 1.0, and its cone comparison, netlist and placement gave the same
+figures as E1. Its spacing rounds went as follows.

@@ -129,7 +129,7 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - release-1-1-eco.rst
    * - R6
      - 066f1fb, then ffbe2b7 and dab9f9f
-     - 1.0 sign-off from a clean checkout, then the 1.1 ECO, stopped in its spacing rounds
+     - 1.0 sign-off from a clean checkout, then the 1.1 ECO, stopped in its third spacing round
      - 1.0 as R5
      - 0
      - 1.0 as R5

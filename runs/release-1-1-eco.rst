@@ -98,4 +98,42 @@ empty folder and an empty home folder, built 1.0 from synthesis and signed it of
 included, every own check passing, figures equal to R5's). Its ECO stage then stopped when the router's checker ran
 out of memory while another job ran. After the checker moved to strips (dab9f9f), ``make eco-signoff`` continued in
 the same build folder. The ECO rebuilt nothing of 1.0, and its cone comparison, netlist and placement gave the same
-figures as E1. Its spacing rounds went as follows.
+figures as E1 (1,609 cells added, 440 removed, 1,259 held nets released over the new cells). Its spacing rounds
+went as follows, each checked on four strips by the router's checker against the 707 markers of the released
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router's own violations at the end
+     - New violations against the released database
+   * - 1
+     - 3,611
+     - 0
+     - 665, on 928 nets
+   * - 2
+     - 928
+     - 0
+     - 426, on 560 nets
+   * - 3
+     - 560
+     - 4, after 64 iterations
+     - not checked
+
+Round 3 ended with four spacing violations that the router could not clear, all between the held wire of
+``clknet_0_u_log.u_port.read_clk``, a clock net with the tree's non-default rule, and two rerouted signal nets
+(reports/r6-round3-route-drc.txt, from build/eco/flow/reports/2_3_route_drc.rpt). The stage stops on any violation of its own, so R6 ended there, in 32
+minutes of that round, and the ECO database, its sign-off, its own checks and the 1.1 views were not reached.
+
+What this leaves for the next attempt: the rounds shrink the violating nets by only a third each, because a net
+routed again can land beside any held wire along its whole length, and a held clock net with a non-default rule
+blocks the router outright. Two ways out were seen but not finished here. The first is to route the changed nets in
+the full database with every other net regular, routed and without guides, so that the router checks every rule
+against them. Two trials of it were stopped in the router's first passes, which took as long as a full route, without showing whether it keeps those wires.
+The second is to release, with each violation, every net near it, and to keep clock nets with non-default rules
+released from the start.
+
+Not run for 1.1: the release run's sign-off and own checks (scan flush, four-state simulation, clock tree, Vt mix,
+layout, link), the 1.1 views and their model and pin checks, and a record row in signoff.csv.

@@ -345,22 +345,12 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
-# ECO stages: name, script, input, other inputs
-define eco_stage
-$(ECO_KEYS)/$(1).key: $(ECO_FLOW)/$(3) FORCE
-	@$(STAMP) $$@ eco/$(2) $(COMMON) $(ECO_FLOW)/$(3) $(4)
-
-$(ECO_FLOW)/$(1).odb: $(ECO_KEYS)/$(1).key
-	mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
-	$(ECO_OPENROAD) eco/$(2) 2>&1 | tee $(ECO_LOGS)/$(1).log
-endef
-
 $(ECO_KEYS)/1_netlist.key: $(ECO_FLOW)/cones.json $(RELEASED) FORCE
 	@$(STAMP) $@ eco/netlist.tcl $(COMMON) $(ECO_FLOW)/cones.json $(RELEASED) $(SDC)
 
 $(ECO_FLOW)/1_netlist.odb: $(ECO_KEYS)/1_netlist.key
 	mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
-	RELEASED_DB=$(RELEASED) $(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO_LOGS)/1_netlist.log
+	$(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO_LOGS)/1_netlist.log
 
 # routing of the changed nets alone, against the router's checker on the released database
 HELD_ROUTE := eco/route.sh eco/unroute.tcl eco/route_held.tcl eco/splice_def.py eco/read_def.tcl eco/kit.tcl \
@@ -393,7 +383,12 @@ $(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
 	  cp $(ECO_FLOW)/3_repair.odb $@; \
 	fi
 
-$(eval $(call eco_stage,final,final.tcl,3_route.odb))
+# fill, DEF, netlist and parasitics
+$(ECO_KEYS)/final.key: $(ECO_FLOW)/3_route.odb FORCE
+	@$(STAMP) $@ eco/final.tcl $(COMMON) $(ECO_FLOW)/3_route.odb
+
+$(ECO_FLOW)/final.odb: $(ECO_KEYS)/final.key
+	$(ECO_OPENROAD) eco/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log
 
 $(ECO_FLOW)/final.gds: $(ECO_FLOW)/final.odb
 	$(call stream,$(ECO_FLOW),$@,$(ECO_LOGS))

@@ -29,7 +29,7 @@ proc connections {net} {
 proc loads {net} {
   set count [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+    if {[$iterm isInputSignal]} {
       incr count
     }
   }
@@ -47,11 +47,9 @@ foreach net [$block getNets] {
   dict set released_nets [$net getName] [connections $net]
 }
 set released_cells {}
-foreach inst [$block getInsts] {
-  dict set released_cells [$inst getName] 1
-}
 set registers {}
 foreach inst [$block getInsts] {
+  dict set released_cells [$inst getName] 1
   set master [$inst getMaster]
   if {[$master isSequential] || [$master getType] eq "BLOCK"} {
     dict set registers [base_name [$inst getName]] $inst
@@ -136,7 +134,7 @@ set boundary [dict get $cones boundary]
 set created {}
 
 proc eco_net {name} {
-  global block boundary registers created
+  global block boundary registers
   if {[dict exists $boundary $name]} {
     set edge [dict get $boundary $name]
     switch [dict get $edge kind] {
@@ -222,15 +220,16 @@ dict for {base register} [dict get $cones new] {
 dict for {base register} [dict get $cones new] {
   set inst [dict get $registers $base]
   dict for {pin net} [dict get $register connections] {
-    if {[[$inst findITerm $pin] isClocked]} {
+    set iterm [$inst findITerm $pin]
+    if {[$iterm isClocked]} {
       if {$net ne "pix_clk"} {
         error "eco: new register $base is clocked by $net, not pix_clk"
       }
       lappend clocked $inst
-    } elseif {[[[$inst findITerm $pin] getMTerm] getIoType] eq "OUTPUT"} {
+    } elseif {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
       set output [odb::dbNet_create $block [db_name eco_net_$net]]
       $output setSigType SIGNAL
-      [$inst findITerm $pin] connect $output
+      $iterm connect $output
     }
   }
 }
@@ -379,10 +378,13 @@ foreach inst $fixed {
 check_placement -verbose
 global_connect
 
-# nets whose connections changed
+# signal nets whose connections changed, the supplies aside
 set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   if {![dict exists $released_nets $name] || [dict get $released_nets $name] ne [connections $net]} {
     lappend touched $name
   }
@@ -395,8 +397,8 @@ puts $channel "touched_nets [llength $touched]"
 foreach name [lsort $removed] {
   puts $channel "removed $name"
 }
-foreach inst [lsort $created] {
-  puts $channel "added [$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+foreach line [lsort [lmap inst $created {list [$inst getName] [[$inst getMaster] getName] [$inst getLocation]}]] {
+  puts $channel "added [join $line]"
 }
 foreach line $leaf_report {
   puts $channel "leaf {*}$line"

@@ -30,6 +30,10 @@ proc connections {net} {
   return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
 }
 
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
 set added [read_list $build_dir/1_added.txt]
 set reroute {}
 set repaired {}
@@ -57,7 +61,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
 
   set before {}
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    dict set before [$inst getName] [cell_state $inst]
   }
   set nets_before {}
   foreach net [$block getNets] {
@@ -108,32 +112,33 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
   }
   global_route -end_incremental
 
-  foreach net [$block getNets] {
-    set name [$net getName]
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [connections $net]}]
-    foreach iterm [$net getITerms] {
-      set cell [$iterm getInst]
-      if {![dict exists $before [$cell getName]]
-          || [dict get $before [$cell getName]] ne [list [[$cell getMaster] getName] [$cell getLocation]]} {
-        set changed 1
-      }
-    }
-    if {$changed} {
-      lappend reroute $name
-    }
-  }
+  # cells that the repair added, resized or moved, and the signal nets that reach them or changed connections
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
     set name [$inst getName]
     if {![dict exists $before $name]} {
       lappend added $name
     }
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {![dict exists $before $name] || [dict get $before $name] ne [cell_state $inst]} {
       lappend repaired $name
     }
   }
+  set moved [dict create {*}[concat {*}[lmap name $repaired {list $name 1}]]]
   foreach net [$block getNets] {
     $net setDoNotTouch 0
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [connections $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved [[$iterm getInst] getName]]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend reroute $name
+    }
   }
   check_placement -verbose
   puts "eco: the repair changed [llength $reroute] nets"

@@ -103,12 +103,7 @@ if {$violations} {
   error "eco: $violations routing violations remain, see $build_dir/reports/${stage}_route_drc.rpt"
 }
 
-set rerouted $released
-foreach name [read_list $build_dir/$::env(ECO_NETS)] {
-  if {[[$block findNet $name] getSigType] ni {POWER GROUND}} {
-    lappend rerouted $name
-  }
-}
+set rerouted [concat $released [read_list $build_dir/$::env(ECO_NETS)]]
 set channel [open $build_dir/${stage}_rerouted.txt w]
 puts $channel [join [lsort -unique $rerouted] \n]
 close $channel

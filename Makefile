@@ -346,22 +346,20 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 $(ECO_KEYS)/1_netlist.key: $(ECO_FLOW)/cones.json $(RELEASED) FORCE
-	@$(STAMP) $@ eco/netlist.tcl $(COMMON) $(ECO_FLOW)/cones.json $(RELEASED) $(SDC)
+	@$(STAMP) $@ eco/netlist.tcl eco/lists.tcl $(COMMON) $(ECO_FLOW)/cones.json $(RELEASED) $(BUILD_DIR)/scan_chains.txt $(SDC)
 
 $(ECO_FLOW)/1_netlist.odb: $(ECO_KEYS)/1_netlist.key
 	mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
-	$(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO_LOGS)/1_netlist.log
+	ECO_RELEASED=$(RELEASED) $(ECO_OPENROAD) eco/netlist.tcl 2>&1 | tee $(ECO_LOGS)/1_netlist.log
 
-# routing of the changed nets alone, against the router's checker on the released database
-HELD_ROUTE := eco/route.sh eco/unroute.tcl eco/route_held.tcl eco/splice_def.py eco/read_def.tcl eco/kit.tcl \
-  eco/check_drc.tcl eco/check_drc.sh eco/new_violations.py
+# routing of the changed nets in the database, against every other wire fixed
+ECO_ROUTE := eco/route.sh eco/route.tcl eco/lists.tcl eco/new_violations.py
 
 $(ECO_FLOW)/released_drc.rpt: $(RELEASED) eco/check_drc.tcl eco/check_drc.sh
-	mkdir -p $(ECO_LOGS)
-	BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/check_drc.sh ../../flow/final.odb released_drc.rpt
+	NUM_CORES=$(NUM_CORES) eco/check_drc.sh $(RELEASED) $@
 
 $(ECO_KEYS)/2_route.key: $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt FORCE
-	@$(STAMP) $@ $(HELD_ROUTE) $(COMMON) $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt
+	@$(STAMP) $@ $(ECO_ROUTE) $(COMMON) $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt
 
 $(ECO_FLOW)/2_route.odb: $(ECO_KEYS)/2_route.key
 	BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/route.sh 2 1_netlist.odb 1_touched.txt 1_added.txt 2>&1 \
@@ -372,7 +370,7 @@ $(ECO_FLOW)/2_route.spef: $(ECO_FLOW)/2_route.odb flow/extract.tcl
 
 # timing repair of the new cells on extracted parasitics, and routing of the nets that it changed
 $(ECO_KEYS)/3_repair.key: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef FORCE
-	@$(STAMP) $@ eco/repair.tcl $(HELD_ROUTE) $(COMMON) $(SDC) $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef
+	@$(STAMP) $@ eco/repair.tcl $(ECO_ROUTE) $(COMMON) $(SDC) $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef
 
 $(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
 	$(ECO_OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO_LOGS)/3_repair.log
@@ -398,7 +396,19 @@ $(ECO_FLOW)/routed.png: $(ECO_FLOW)/final.odb scripts/layout_image.tcl scripts/l
 	  IMAGE_DB=final.odb IMAGE_FILE=$@ IMAGE_HIGHLIGHT=$(ECO_FLOW)/added_cells.txt \
 	  openroad -no_init -exit scripts/layout_image.tcl > $(ECO_LOGS)/routed_image.log 2>&1
 
-eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/routed.png
+# timing of the ECO database as routed, both modes at the slow and fast corners, a session each
+$(ECO_FLOW)/reports/final_timing.txt: $(ECO_FLOW)/final.odb flow/report_timing.tcl
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    BUILD_DIR=$(ECO_FLOW) TIMING_DB=final.odb TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) \
+	      flow/report_timing.tcl 2>&1 | tee $(ECO_LOGS)/final_timing_$${mode}_$$corner.log \
+	      | sed -n '/^worst slack max/,/^failing hold/p' | sed "s/^/$$mode $$corner  /"; \
+	  done; \
+	done > $@.partial
+	mv $@.partial $@
+
+eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/routed.png $(ECO_FLOW)/reports/final_timing.txt
+	cat $(ECO_FLOW)/reports/final_timing.txt
 
 # the removed cells that the ECO's frozen placement allows, from the ECO stage's report
 eco-frozen: $(ECO_FLOW)/1_netlist.odb

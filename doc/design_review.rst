@@ -125,8 +125,8 @@ The output clamp of release 1.1 was reviewed the same way, against the requireme
    * - C7
      - The plan did not say whether the new registers join the scan chains, which would change the chain lengths of every copy.
      - medium
-     - They are left out of the chains, with the untested stuck-at faults stated as a cost.
-     - The scan flush on the ECO database, with the released chain list.
+     - They were first left out of the chains. That fix is replaced by stitching them in (S1 to S4 below), because the block is full scan and the die's patterns are generated again for any functional change.
+     - The scan flush on the ECO database, with the ECO stage's chain listing.
    * - C8
      - The cited slack figure had no report, included the clock insertion, and treated the comparators as if in series.
      - low
@@ -157,3 +157,38 @@ The output clamp of release 1.1 was reviewed the same way, against the requireme
      - low
      - Those registers are listed among the changed ones, and ``result_data`` keeps its crossing bound.
      - The ECO's cone comparison, and sign-off's crossings and equivalence checks on the ECO database.
+
+Release 1.1: scan
+-----------------
+
+The stitching of the 89 new registers into the scan chains was reviewed before its script was written, on the changed plan and the released database of run R5 with the places that the ECO netlist stage gives the new registers. The review worked links across gated leaves in both directions, shift hold at FF on the new links, equivalence with ``scan_en`` and ``test_mode`` held at 0, the chain ends and the abutted link of stacked copies, the chain balance, the load on the released scan-enable nets, and the ECO's frozen table and goals. Links across gated leaves are ordinary ``pix_clk`` links in shift, because ``test_mode`` opens every gate, and equivalence is not disturbed, because the new ``SE`` pins select ``D`` with ``scan_en`` at 0. The new registers fall on chains 2, 3 and 4, which then spread by about 5%. The largest scan-enable net grows from 48 to 74 pins, about 130 ps of slew at SS against 320 ps. The row C7 above is replaced by the stitching rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At 13 of the 54 insertion points the net into the released flip-flop's ``SI`` comes through 1.0's hold cells, which then serve the link into the first new register, and the link from the last new register into the released flip-flop starts with no delay. The ECO repair fixed hold to 0 ps only, and the database was not timed again after its delay cells were routed.
+     - medium
+     - The ECO repair takes new paths, the scan links among them, to 1.0's ECO margin of 5 ps at FF with ``scan_en`` and ``test_mode`` free. The ECO database is timed in both modes at both corners after its last routing.
+     - Sign-off's ``slack`` in ``shift`` at FF on the ECO database, and the ECO's timing report (build/eco/flow/reports/final_timing.txt).
+   * - S2
+     - The rule did not exclude a chain's first flip-flop or a synchronizer's second stage, so a new register could become a chain's head or sit between the two stages of a synchronizer. Neither happens with the present places.
+     - low
+     - Chain heads and synchronizer stages are left out of the candidates, and the next nearest flip-flop is taken.
+     - ``make check-layout`` on the ECO database (chain ends, lockup latches, no chain ending on a synchronizer's first stage) and sign-off's ``crossings``.
+   * - S3
+     - The ``SI`` nets that the rule moves also carry functional signals of released registers, and ten released scan-enable nets gain pins, so about 60 more released nets lose their wires than the plan counted.
+     - low
+     - The plan gives the changed-net figures with the stitching. Inserting whole segments at pure scan links would keep those wires but was not taken, since the nets_rerouted bound holds either way.
+     - Sign-off's ``goals`` and ``frozen`` on the ECO database, and the ECO stage's list of changed nets.
+   * - S4
+     - The integration notes and row C7 still said the new registers are on no chain. Chains that become even in length no longer invert within a copy.
+     - low
+     - The integration notes give 1.1's length and polarity for each chain, taken from the ECO stage's chain listing.
+     - ``make check-scan`` on the ECO database, which traces the chains of its netlist against that listing and flushes one copy and two stacked copies.

@@ -358,7 +358,7 @@ The clamp sits in re-encode's last stage, between the stage-4 registers (quotien
 
 The new registers are the shadow, staged and active copies of both bounds (72 flip-flops), the registered L > H (1), the swap bits through re-encode's first three stages (3), and the clamp's response to the configuration bus, valid and 12 data bits (13), 89 in all. The bounds decode all 16 bits of the configuration bus address directly from ``icc_config``'s bus registers and answer exactly 0x0004 and 0x0005, in the clock after ``cfg_valid``, as the table port does. Their response valid and data are zero in every other clock, because the units' responses are ORed. The registers load through enables, not clock gates, so the change adds no gated branch to the clock tree. Each new flip-flop joins an ungated leaf net of ``pix_clk`` near it, with at most eight new sinks on a leaf, so that the leaf's delay and the released registers on it move by a few picoseconds. The ECO stage reports the leaves it used, and the clock tree check and sign-off's hold check at FF run on the ECO database. The RTL of ``icc_config`` is not changed, because it already refuses every write below 0x1000 while a commit is pending. The clamp's response joins re-encode's, however, and the OR in front of ``icc_config``'s ``result``, ``result_data``, ``state`` and ``acknowledge`` registers gains an input, so those registers are changed registers of the ECO. ``result_data`` keeps its crossing bound to the ring domain.
 
-The new registers are not stitched into the scan chains. Stitching them would change the released chain lengths, and so the scan patterns of the die, which chains twelve copies by abutment. They are loaded and observed only through the functional path, and the stuck-at faults of the clamp logic that only scan would reach stay untested in production.
+The new registers join the scan chains, because the block is full scan and the die's patterns are generated again for any functional change. Each new register is the same scan flip-flop as 1.0's scan swap gives its type (SDFHx1 for DFFHQNx1), with its ``SE`` on the scan-enable net of the released flip-flop it joins. It joins the pixel chain (0 to 6) whose flip-flop lies nearest to it after legalization, and goes into that chain just ahead of that flip-flop: the net that fed the flip-flop's ``SI`` now feeds the new register's ``SI``, and the new register's ``QN`` feeds the flip-flop's ``SI``. New registers that pick the same flip-flop follow one another in order of distance, the nearest last. No new register goes to the ring chain (7), ahead of a lockup latch or after the last flip-flop of a chain, so every chain keeps 1.0's ends, its single clock and its lockup latch before ``scan_out``, and 1.0's lockup rule needs no new latch. The links cross leaves as 1.0's links do, with ``test_mode`` holding every clock gate open in ``shift``, and their hold in ``shift`` is repaired at FF with the rest of the ECO's timing. The pixel chains stay within 10% of each other: with 89 new registers on 1,051 each, even all of them on one chain gives 1,140, 8.5% longer. The ECO stage writes the new chain order, which the scan flush uses on the ECO database, alone and as two stacked copies, and the integration notes give 1.1's chain lengths.
 
 Implementation as an ECO
 ~~~~~~~~~~~~~~~~~~~~~~~~

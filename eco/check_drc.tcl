@@ -1,4 +1,4 @@
-read_db $::env(BUILD_DIR)/$::env(ECO_DB)
+read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set strip $::env(ECO_STRIP)
 set strips $::env(ECO_STRIPS)
@@ -12,4 +12,4 @@ set right [expr {min([$die xMax], [$die xMin] + ($strip + 1) * $width + $overlap
 foreach net [$block getNets] {
   $net clearGuides
 }
-drt::check_drc -output_file $::env(BUILD_DIR)/$::env(ECO_REPORT) -box [list $left [$die yMin] $right [$die yMax]]
+drt::check_drc -output_file $::env(ECO_REPORT) -box [list $left [$die yMin] $right [$die yMax]]

@@ -50,7 +50,6 @@ check_placement -verbose
 save_design final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [concat $fill_masters TAPCELL_ASAP7_75t_L] $build_dir/final.v
-file copy -force $build_dir/../../flow/scan_chains.txt $build_dir/scan_chains.txt
 
 # parasitics for the own checks
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

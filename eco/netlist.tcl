@@ -1,8 +1,13 @@
 source flow/open.tcl
+source eco/lists.tcl
 package require json
 
-# the released database, from the ECO's own build folder
-open_design ../../flow/final.odb
+# the released database, named from the project's root
+set released $::env(ECO_RELEASED)
+if {[file pathtype $released] ne "relative"} {
+  error "eco: ECO_RELEASED must be relative to the project's root"
+}
+open_design [file join {*}[lrepeat [llength [file split $build_dir]] ..] $released]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set channel [open $build_dir/cones.json]
@@ -20,10 +25,6 @@ proc base_name {name} {
 
 proc db_name {name} {
   return [string map {\\ {} [ \\[ ] \\]} $name]
-}
-
-proc connections {net} {
-  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
 }
 
 proc loads {net} {
@@ -211,10 +212,19 @@ proc place_cell {master name} {
   return $inst
 }
 
-# new registers keep their names, cone cells get an eco_ prefix
+# new registers keep their names and become scan twins as in 1.0, cone cells get an eco_ prefix
+proc scan_twin {master} {
+  global scan_twins
+  if {![regexp {^(DFF[[:alnum:]]+)_ASAP7_75t_([[:alpha:]]+)$} $master -> flop flavor] ||
+      ![dict exists $scan_twins $flop]} {
+    error "eco: new register type $master has no scan twin"
+  }
+  return [dict get $scan_twins $flop]_ASAP7_75t_$flavor
+}
+
 set clocked {}
 dict for {base register} [dict get $cones new] {
-  set inst [place_cell [dict get $register master] [db_name [dict get $register instance]]]
+  set inst [place_cell [scan_twin [dict get $register master]] [db_name [dict get $register instance]]]
   dict set registers $base $inst
 }
 dict for {base register} [dict get $cones new] {
@@ -376,6 +386,95 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# scan: each new register goes into the pixel chain whose flip-flop lies nearest, just ahead of that flip-flop,
+# so that chain ends, lockup latches and clocks stay as released
+set channel [open [file join [file dirname $released] scan_chains.txt]]
+set chains {}
+foreach line [split [string trim [read $channel]] \n] {
+  set words [regexp -all -inline {\S+} $line]
+  lassign $words - chain count
+  set names [lrange $words 3 end]
+  if {[llength $names] != $count} {
+    error "eco: released chain $chain lists [llength $names] flip-flops, not $count"
+  }
+  dict set chains $chain $names
+}
+close $channel
+set candidates {}
+dict for {chain names} $chains {
+  if {$chain == $ring_chain} {
+    continue
+  }
+  # A chain's head and a synchronizer's stages take no new register ahead of them, so that heads and the
+  # synchronizer pairs stay as released.
+  foreach name [lrange $names 1 end] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: chain $chain flip-flop $name is not in the database"
+    }
+    if {[string match *_sync.* $name]} {
+      continue
+    }
+    lappend candidates [list $inst $chain {*}[center $inst]]
+  }
+}
+set ahead {}
+foreach inst $clocked {
+  lassign [center $inst] x y
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate flop chain a b
+    set distance [expr {abs($a - $x) + abs($b - $y)}]
+    if {$best eq {} || $distance < [lindex $best 2]} {
+      set best [list $flop $chain $distance]
+    }
+  }
+  lassign $best flop chain distance
+  dict lappend ahead [$flop getName] [list $inst $chain $distance]
+}
+set scan_report {}
+dict for {name joining} $ahead {
+  set flop [$block findInst $name]
+  set chain [lindex $joining 0 1]
+  set feed [[$flop findITerm SI] getNet]
+  set enable [[$flop findITerm SE] getNet]
+  [$flop findITerm SI] disconnect
+  set order {}
+  foreach entry [lsort -real -decreasing -index 2 $joining] {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $feed
+    [$inst findITerm SE] connect $enable
+    set feed [[$inst findITerm QN] getNet]
+    if {$feed eq "NULL"} {
+      set feed [odb::dbNet_create $block [$inst getName]_scan_out]
+      $feed setSigType SIGNAL
+      [$inst findITerm QN] connect $feed
+    }
+    lappend order [$inst getName]
+    lappend scan_report [list [$inst getName] $chain $name [format %.1f [expr {[lindex $entry 2] / 1000.0}]]]
+  }
+  [$flop findITerm SI] connect $feed
+  set names [dict get $chains $chain]
+  set position [lsearch -exact $names $name]
+  dict set chains $chain [linsert $names $position {*}$order]
+}
+set lengths [lmap chain [lsort -integer [dict keys $chains]] {
+  if {$chain == $ring_chain} continue
+  llength [dict get $chains $chain]
+}]
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+if {$longest - $shortest > $chain_balance * $longest} {
+  error "eco: pixel chains run from $shortest to $longest flip-flops"
+}
+set channel [open $build_dir/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set names [dict get $chains $chain]
+  puts $channel "chain $chain [llength $names] [join $names { }]"
+}
+close $channel
+puts "eco: [llength $scan_report] new registers stitched, pixel chains of $shortest to $longest flip-flops"
 global_connect
 
 # signal nets whose connections changed, the supplies aside
@@ -402,6 +501,12 @@ foreach line [lsort [lmap inst $created {list [$inst getName] [[$inst getMaster]
 }
 foreach line $leaf_report {
   puts $channel "leaf {*}$line"
+}
+foreach line [lsort $scan_report] {
+  puts $channel "scan {*}$line"
+}
+dict for {chain names} $chains {
+  puts $channel "chain $chain [llength $names]"
 }
 close $channel
 set channel [open $build_dir/1_touched.txt w]

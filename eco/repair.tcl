@@ -1,4 +1,5 @@
 source flow/open.tcl
+source eco/lists.tcl
 open_design 2_route.odb $timing_corners
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -11,25 +12,6 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-proc read_list {file} {
-  set channel [open $file]
-  set items [split [string trim [read $channel]] \n]
-  close $channel
-  return $items
-}
-
-proc write_list {file items} {
-  set channel [open $file w]
-  if {[llength $items]} {
-    puts $channel [join [lsort $items] \n]
-  }
-  close $channel
-}
-
-proc connections {net} {
-  return [lsort [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
-}
-
 proc cell_state {inst} {
   return [list [[$inst getMaster] getName] [$inst getLocation]]
 }
@@ -37,7 +19,7 @@ proc cell_state {inst} {
 set added [read_list $build_dir/1_added.txt]
 set reroute {}
 set repaired {}
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $eco_hold_margin} {
   # Only the new cells and the nets whose connections changed may be repaired, and the repair's cells then move into
   # free sites with every other cell fixed.
   set new_cells {}
@@ -95,7 +77,9 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     $inst setDoNotTouch 1
     puts "eco: delay cell before $name"
   }
-  repair_hold 0.0
+  # New paths, the scan links into released flip-flops among them, get 1.0's ECO margin, because their delay cells
+  # are placed and routed after this estimate.
+  repair_hold $eco_hold_margin
 
   set locked {}
   foreach inst [$block getInsts] {

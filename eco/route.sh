@@ -7,39 +7,36 @@ database=$2
 nets=$3
 cells=$4
 flow=$BUILD_DIR
-rounds=5
+rounds=4
 openroad=(openroad -exit -no_init -threads "${NUM_CORES:-8}")
 
-# one round: unroute the listed nets of a database, route them with every other wire held, and check the result
-route_round() {
-  local name=$1 from=$2 list=$3 sites=$4
-  ECO_STAGE=$name ECO_DB=$from ECO_NETS=$list "${openroad[@]}" eco/unroute.tcl > "$flow/logs/${name}_unroute.log" 2>&1
-  ECO_STAGE=$name ECO_NETS=$list ECO_CELLS=$sites "${openroad[@]}" eco/route_held.tcl > "$flow/logs/${name}_route.log" 2>&1
-  python3 eco/splice_def.py "$flow/${name}_open.def" "$flow/${name}_routed.def" "$flow/${name}_rerouted.txt" \
-    > "$flow/${name}_route.def"
-  ECO_STAGE=$name "${openroad[@]}" eco/read_def.tcl > "$flow/logs/${name}_read_def.log" 2>&1
-  eco/check_drc.sh "${name}_route.odb" "${name}_drc.rpt"
-  python3 eco/new_violations.py "$flow/released_drc.rpt" "$flow/${name}_drc.rpt" > "$flow/${name}_violators.txt"
-}
-
-# The router checks corner and end-of-line spacing only between the nets that it routes, not against held wires.
-# The nets of each violation that the released layout lacks are therefore routed again, all of them unheld, until
-# the router's checker finds nothing new.
+# The router's checker flags about 700 shapes of the released layout that sign-off accepts, and the router leaves
+# them, since they lie between fixed nets. Only violations that the released layout lacks count.
 [ -s "$flow/released_drc.rpt" ] || { echo "route: no checker report of the released database"; exit 1; }
-route_round "${stage}_1" "$database" "$nets" "$cells"
-sort -u "$flow/${stage}_1_rerouted.txt" > "$flow/${stage}_rerouted.txt"
-last=${stage}_1
 : > "$flow/${stage}_no_cells.txt"
-for round in $(seq 2 $rounds); do
-  [ -s "$flow/${last}_violators.txt" ] || break
-  echo "route: round $round for $(wc -l < "$flow/${last}_violators.txt") nets"
-  route_round "${stage}_$round" "${last}_route.odb" "${last}_violators.txt" "${stage}_no_cells.txt"
-  sort -u "$flow/${stage}_rerouted.txt" "$flow/${stage}_${round}_rerouted.txt" -o "$flow/${stage}_rerouted.txt"
-  last=${stage}_$round
+: > "$flow/${stage}_rerouted.txt"
+from=$database
+list=$nets
+sites=$cells
+for round in $(seq 1 $rounds); do
+  name=${stage}_$round
+  ECO_STAGE=$name ECO_DB=$from ECO_NETS=$list ECO_CELLS=$sites ECO_NEIGHBOURS=$((round > 1)) \
+    "${openroad[@]}" eco/route.tcl \
+    > "$flow/logs/${name}_route.log" 2>&1 || { tail -5 "$flow/logs/${name}_route.log"; exit 1; }
+  sort -u "$flow/${stage}_rerouted.txt" "$flow/${name}_rerouted.txt" -o "$flow/${stage}_rerouted.txt"
+  python3 eco/new_violations.py "$flow/released_drc.rpt" "$flow/reports/${name}_route_drc.rpt" \
+    > "$flow/${name}_violators.txt"
+  if [ ! -s "$flow/${name}_violators.txt" ]; then
+    cp "$flow/${name}_route.odb" "$flow/${stage}_route.odb"
+    echo "route: $(wc -l < "$flow/${stage}_rerouted.txt") nets routed in $round rounds"
+    exit 0
+  fi
+
+  # Nets beside a new violation, fixed ones included, are routed again in the next round. Clock nets stay.
+  echo "route: round $((round + 1)) for $(wc -l < "$flow/${name}_violators.txt") nets"
+  from=${name}_route.odb
+  list=${name}_violators.txt
+  sites=${stage}_no_cells.txt
 done
-if [ -s "$flow/${last}_violators.txt" ]; then
-  echo "route: $(wc -l < "$flow/${last}_violators.txt") nets still break spacing rules after $rounds rounds"
-  exit 1
-fi
-cp "$flow/${last}_route.odb" "$flow/${stage}_route.odb"
-echo "route: $(wc -l < "$flow/${stage}_rerouted.txt") nets routed in $last"
+echo "route: $(wc -l < "$flow/${name}_violators.txt") nets still break the rules after $rounds rounds"
+exit 1

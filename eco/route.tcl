@@ -1,0 +1,318 @@
+# Routes the changed nets of an ECO database in the database itself. Every other routed net keeps its wires, marked
+# FIXED: the detailed router then routes only the nets without wires, never rips up a fixed net, and checks every
+# rule, corner and end-of-line spacing and non-default rules included, against the fixed wires. Afterwards the
+# fixed nets are marked ROUTED again, with their encoding unchanged.
+#
+# ECO_DB      database to route, in BUILD_DIR
+# ECO_STAGE   name of this round; writes ${stage}_route.odb, ${stage}_rerouted.txt, reports/${stage}_route_drc.rpt
+# ECO_NETS    nets whose wires go, one a line (changed connections, and neighbours released by an earlier round)
+# ECO_CELLS   new cells: a net with M1, V1 or M2 shapes over one of them loses its wires too, unless it is a clock net
+# ECO_NEIGHBOURS  1 when ECO_NETS are the nets beside violations of an earlier round, of which clock nets stay fixed
+source flow/open.tcl
+source eco/lists.tcl
+set stage $::env(ECO_STAGE)
+open_design $::env(ECO_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set pin_layers {M1 V1 M2}
+set bin 2000
+set end_iteration 20
+
+proc is_clock {net} {
+  return [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
+}
+
+# A wire's encoding, with the wire type left out of path opcodes, for comparing two encodings.
+proc signature {wire} {
+  set items {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    set op [$wire getOpcode $i]
+    if {($op & 0x1f) in {0 1 2 13}} {
+      set op [expr {$op & 0x1f}]
+    }
+    lappend items $op [$wire getData $i]
+  }
+  return $items
+}
+
+# A wire as a list of decoder operations. The decoder's patch rectangles are not reachable from Tcl, so they are
+# read from the encoding (a RECT opcode, 14, followed by three operands), in the same order.
+proc decode {wire} {
+  set rects {}
+  set count [$wire length]
+  for {set i 0} {$i < $count} {incr i} {
+    if {([$wire getOpcode $i] & 0x1f) == 14} {
+      lappend rects [lmap k {0 1 2 3} {$wire getData [expr {$i + $k}]}]
+      incr i 3
+    }
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {[set op [$decoder next]] != 12} {
+    switch $op {
+      0 {
+        set rule NULL
+        if {[$decoder peek] == 11} {
+          $decoder next
+          set rule [$decoder getRule]
+        }
+        lappend ops [list path [$decoder getLayer] $rule]
+      }
+      1 - 2 - 3 {
+        set rule NULL
+        set junction [$decoder getJunctionValue]
+        set layer [$decoder getLayer]
+        if {[$decoder peek] == 11} {
+          $decoder next
+          set rule [$decoder getRule]
+        }
+        lappend ops [list [lindex {- junction short vwire} $op] $layer $rule $junction]
+      }
+      4 {
+        lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]]
+      }
+      5 {
+        lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]]
+      }
+      6 {
+        lappend ops [list via [$decoder getJunctionId] [$decoder getVia]]
+      }
+      7 {
+        lappend ops [list techvia [$decoder getJunctionId] [$decoder getTechVia]]
+      }
+      8 {
+        if {![llength $rects]} {
+          error "eco: [[$wire getNet] getName]: more patches decoded than encoded"
+        }
+        lappend ops [list rect {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      9 {
+        lappend ops [list iterm [$decoder getITerm]]
+      }
+      10 {
+        lappend ops [list bterm [$decoder getBTerm]]
+      }
+      default {
+        error "eco: [[$wire getNet] getName]: unexpected wire operation $op"
+      }
+    }
+    if {[$decoder getColor] ne "NULL"} {
+      error "eco: [[$wire getNet] getName]: coloured wires are not encoded here"
+    }
+  }
+  return $ops
+}
+
+# Writes decoded operations back into a net's wire, every path with the given wire type.
+proc encode {net ops type} {
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [$net getWire]
+  set junctions {}
+  foreach op $ops {
+    set args [lassign $op kind]
+    switch $kind {
+      path {
+        lassign $args layer rule
+        if {$rule eq "NULL"} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type $rule
+        }
+      }
+      junction - short - vwire {
+        lassign $args layer rule junction
+        set junction [dict get $junctions $junction]
+        if {$kind eq "short"} {
+          $encoder newPathShort $junction $layer $type
+        } elseif {$kind eq "vwire"} {
+          $encoder newPathVirtualWire $junction $layer $type
+        } elseif {$rule eq "NULL"} {
+          $encoder newPath $junction $type
+        } else {
+          $encoder newPath $junction $type $rule
+        }
+      }
+      point {
+        set source [lindex $args 0]
+        dict set junctions $source [$encoder addPoint {*}[lrange $args 1 end]]
+      }
+      via {
+        dict set junctions [lindex $args 0] [$encoder addVia [lindex $args 1]]
+      }
+      techvia {
+        dict set junctions [lindex $args 0] [$encoder addTechVia [lindex $args 1]]
+      }
+      rect {
+        $encoder addRect {*}$args
+      }
+      iterm {
+        $encoder addITerm [lindex $args 0]
+      }
+      bterm {
+        $encoder addBTerm [lindex $args 0]
+      }
+    }
+  }
+  $encoder end
+}
+
+# sites of the new cells, in bins of 2 um
+set sites {}
+foreach name [read_list $build_dir/$::env(ECO_CELLS)] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+    for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+      dict lappend sites $x,$y [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
+proc over_site {box} {
+  global sites bin
+  lassign $box x1 y1 x2 y2
+  for {set x [expr {$x1 / $bin}]} {$x <= $x2 / $bin} {incr x} {
+    for {set y [expr {$y1 / $bin}]} {$y <= $y2 / $bin} {incr y} {
+      if {![dict exists $sites $x,$y]} {
+        continue
+      }
+      foreach site [dict get $sites $x,$y] {
+        lassign $site a b c d
+        if {$x1 < $c && $x2 > $a && $y1 < $d && $y2 > $b} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+proc blocks_new_cell {net} {
+  global pin_layers
+  set boxes [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  $boxes begin [$net getWire]
+  while {[$boxes getNextPath $path]} {
+    while {[$boxes getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        if {$layer in $pin_layers && [over_site [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# changed nets lose their wires; a released net over a new cell's pins is released, unless it is a clock net
+set changed {}
+set neighbours [expr {[info exists ::env(ECO_NEIGHBOURS)] && $::env(ECO_NEIGHBOURS)}]
+foreach name [read_list $build_dir/$::env(ECO_NETS)] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name"
+  }
+  if {$neighbours && [is_clock $net]} {
+    puts "eco: clock net $name beside a violation kept fixed"
+    continue
+  }
+  dict set changed $name 1
+}
+set released {}
+set clock_blocking {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  if {[blocks_new_cell $net]} {
+    if {[is_clock $net]} {
+      lappend clock_blocking [$net getName]
+    } else {
+      lappend released [$net getName]
+      dict set changed [$net getName] 1
+    }
+  }
+}
+set unrouted 0
+dict for {name _} $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "eco: $unrouted nets lost their wires, [llength $released] of them released over new cells"
+if {[llength $clock_blocking]} {
+  puts "eco: clock nets over new cells, kept fixed: [join $clock_blocking]"
+}
+
+# every other routed net is fixed, its encoding kept for the comparison afterwards
+set fixed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  set before [signature $wire]
+  set ops [decode $wire]
+  encode $net $ops FIXED
+  if {[signature [$net getWire]] ne $before} {
+    error "eco: [$net getName]: its wire changed when it was fixed"
+  }
+  dict set fixed [$net getName] [list $before $ops]
+}
+puts "eco: [dict size $fixed] nets fixed"
+set to_route {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend to_route [$net getName]
+  }
+}
+puts "eco: [llength $to_route] nets to route"
+
+# Guides for the nets to route alone: global routing of the whole design, then the fixed nets' guides removed.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_report_file $build_dir/reports/${stage}_congestion.rpt -verbose
+dict for {name _} $fixed {
+  [$block findNet $name] clearGuides
+}
+detailed_route -output_drc $build_dir/reports/${stage}_route_drc.rpt -verbose 1 -droute_end_iter $end_iteration
+
+# The fixed nets must come back as they went in; they are then marked ROUTED again.
+set moved {}
+dict for {name state} $fixed {
+  set net [$block findNet $name]
+  lassign $state before ops
+  if {[$net getWire] eq "NULL" || [signature [$net getWire]] ne $before} {
+    lappend moved $name
+    continue
+  }
+  encode $net $ops ROUTED
+  if {[signature [$net getWire]] ne $before} {
+    error "eco: $name: its wire did not come back as it went in"
+  }
+}
+if {[llength $moved]} {
+  write_list $build_dir/${stage}_moved.txt $moved
+  error "eco: the router changed [llength $moved] fixed nets, listed in ${stage}_moved.txt"
+}
+write_list $build_dir/${stage}_rerouted.txt [dict keys $changed]
+save_design ${stage}_route.odb

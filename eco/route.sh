@@ -20,9 +20,22 @@ list=$nets
 sites=$cells
 for round in $(seq 1 $rounds); do
   name=${stage}_$round
-  ECO_STAGE=$name ECO_DB=$from ECO_NETS=$list ECO_CELLS=$sites ECO_NEIGHBOURS=$((round > 1)) \
-    "${openroad[@]}" eco/route.tcl \
-    > "$flow/logs/${name}_route.log" 2>&1 || { tail -5 "$flow/logs/${name}_route.log"; exit 1; }
+
+  # A round that stops on a pin without access point runs again with that pin's net unrouted too.
+  for attempt in 1 2 3; do
+    rm -f "$flow/${name}_no_access.txt"
+    if ECO_STAGE=$name ECO_DB=$from ECO_NETS=$list ECO_CELLS=$sites ECO_NEIGHBOURS=$((round > 1)) \
+      "${openroad[@]}" eco/route.tcl > "$flow/logs/${name}_route.log" 2>&1; then
+      break
+    fi
+    tail -5 "$flow/logs/${name}_route.log"
+    if [ $attempt -eq 3 ] || [ ! -s "$flow/${name}_no_access.txt" ]; then
+      exit 1
+    fi
+    echo "route: $name again with $(wc -l < "$flow/${name}_no_access.txt") nets that had a pin without access point"
+    sort -u "$flow/$list" "$flow/${name}_no_access.txt" -o "$flow/${name}_nets_$attempt.txt"
+    list=${name}_nets_$attempt.txt
+  done
   sort -u "$flow/${stage}_rerouted.txt" "$flow/${name}_rerouted.txt" -o "$flow/${stage}_rerouted.txt"
   python3 eco/new_violations.py "$flow/released_drc.rpt" "$flow/reports/${name}_route_drc.rpt" \
     > "$flow/${name}_violators.txt"

@@ -294,7 +294,34 @@ global_route -congestion_report_file $build_dir/reports/${stage}_congestion.rpt 
 dict for {name _} $fixed {
   [$block findNet $name] clearGuides
 }
-detailed_route -output_drc $build_dir/reports/${stage}_route_drc.rpt -verbose 1 -droute_end_iter $end_iteration
+
+# The router can stop on a pin whose access points all lie just outside a worker's box (DRT-1231), on a fixed net
+# too. Such a net is listed, so that the round can run again with that net unrouted as well.
+set route_log $build_dir/logs/${stage}_detailed_route.log
+set command [list detailed_route -output_drc $build_dir/reports/${stage}_route_drc.rpt -verbose 1 \
+  -droute_end_iter $end_iteration]
+if {[catch {tee -file $route_log $command} message]} {
+  set channel [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set no_access {}
+  foreach {-> pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[is_clock $net]} {
+      error "eco: clock net [$net getName] has a pin without access point, $pin"
+    }
+    lappend no_access [$net getName]
+  }
+  if {[llength $no_access]} {
+    write_list $build_dir/${stage}_no_access.txt $no_access
+  }
+  error $message
+}
 
 # The fixed nets must come back as they went in; they are then marked ROUTED again.
 set moved {}

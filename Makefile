@@ -224,6 +224,7 @@ $(VIEWS_DIR)/icc_ff.lib: $(CHECK_BUILD)/keys/views.key
 	export BUILD_DIR=$(CHECK_BUILD) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR); \
 	$(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(CHECK_LOGS)/views.log; \
 	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_DIR)/icc.gds;) \
+	cp $(CHECK_BUILD)/scan_chains.txt $(VIEWS_DIR)/icc_scan_chains.txt; \
 	for mode in func shift; do \
 	  VIEWS_MODE=$$mode $(VIEWS_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(CHECK_LOGS)/views_$$mode.log; \
 	done; \

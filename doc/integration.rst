@@ -30,6 +30,8 @@ Views
      - The commit and database checksum that the views come from, the latency, and the clock insertion delays at each corner.
    * - ``icc_pins.txt``
      - The center of every signal pin and the supply straps, from the database.
+   * - ``icc_scan_chains.txt``
+     - Each scan chain's flip-flops in shift order from ``scan_in`` to the lockup latch, one chain a line, as the flow stitched them. Every flip-flop is an SDFH, whose ``QN`` feeds the next ``SI``, so a chain inverts once for each flip-flop.
 
 Pins
 ----
@@ -240,7 +242,11 @@ and checks as above. For the die the following changes and stays.
      - ``CLAMP_LOW`` (0x0004) and ``CLAMP_HIGH`` (0x0005) exist. At their reset values the video equals that of 1.0.
        A ``READ`` of 0x0004 answers ``ADDRESS`` in 1.0 and ``OK`` in 1.1, which tells a host the release
    * - Scan
-     - chains, their order and lengths are unchanged. The 89 new registers are not on a chain
+     - the 89 new registers are scan flip-flops on pixel chains 2, 3 and 4, each just ahead of the released
+       flip-flop nearest to it. Those chains grow from 1,051 to 1,052, 1,094 and 1,096 flip-flops, so their lengths
+       become even and a copy no longer inverts them. Chains 0, 1, 5, 6 and 7, every chain's first flip-flop, lockup
+       latch, ``scan_in`` and ``scan_out``, and the stacking rules stay as in 1.0. ``icc_scan_chains.txt`` of the 1.1
+       views gives the new order, from which the die's patterns are generated again
    * - Commit
      - unchanged, as for every coefficient since 1.0: a broadcast ``COMMIT`` reaches the last copy of a column about
        22 ring clocks after the first, so copies that share a start of frame can take new coefficients one frame

@@ -373,5 +373,5 @@ The 1.0 RTL, bench, model, constraints and flow stay as they are, and ``make sig
 * Timing is then repaired on extracted parasitics. Only the new cells and the changed nets may change. Where the new sinks on a leaf make a released path miss hold, a delay cell goes in front of that endpoint. The nets that the repair changed are routed again the same way, and fill, the GDS and the picture follow. Released fill stays wherever no new cell took its sites.
 * Why so: a new implementation would move every cell and wire and repeat 1.0's sign-off from nothing, and the die would have to take a new layout of every copy. The ECO keeps the ports, pins, pin order, outline and, except for the removed cells, the placement of 1.0, and its own sign-off proves that.
 
-The ECO's own sign-off (``signoff/icc_clamp.toml``) holds the ports, pins, pin order, outline and placement of 1.0 frozen, and bounds the size of the change by goals derived from the synthesized change (build/eco/flow/reports/cones.txt). The patched netlist differs from 1.0 in 74 changed and 89 new registers, whose cones hold 1,520 cells, so the ECO adds 1,609 cells before repair. The bound on added cells is 1,770, which leaves 10% for the repair's buffers and delay cells. No released cell may move. The change connects 2,354 nets anew, 743 of them released nets that lose their wires. Releasing the nets that cross the new cells' sites and routing again the nets of each spacing violation can reroute as many again, so the bound on rerouted nets is three times the changed nets, 7,062, a tenth of the block's 73,041 nets. The 440 released cells that the ECO removes are the 1.0 logic in front of the changed registers. Sign-off's frozen placement counts each removal, so they are listed by name in ``signoff/icc_clamp.frozen.toml``, which ``make eco-frozen`` writes from the ECO stage's report.
+The ECO's own sign-off (``signoff/icc_clamp.toml``) holds the ports, pins, pin order, outline and placement of 1.0 frozen, and bounds the size of the change by goals derived from the synthesized change (build/eco/flow/reports/cones.txt). The patched netlist differs from 1.0 in 74 changed and 89 new registers, whose cones hold 1,520 cells, so the ECO adds 1,609 cells before repair. The bound on added cells is 1,770, which leaves 10% for the repair's buffers and delay cells. No released cell may move. The change without scan connects 2,354 nets anew, 743 of them released nets that lose their wires. Releasing the nets that cross the new cells' sites and routing again the nets beside each remaining violation can reroute as many again, so the bound on rerouted nets is three times the changed nets, 7,062, a tenth of the block's 73,041 nets. The scan links and scan-enable loads of the new registers add 67 changed nets (2,421 in all), which the bound still covers. The 440 released cells that the ECO removes are the 1.0 logic in front of the changed registers. Sign-off's frozen placement counts each removal, so they are listed by name in ``signoff/icc_clamp.frozen.toml``, which ``make eco-frozen`` writes from the ECO stage's report.
 

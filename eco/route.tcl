@@ -36,6 +36,35 @@ proc signature {wire} {
   return $items
 }
 
+# A wire's shapes, each with the layers that it takes
+proc wire_shapes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      lappend boxes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $boxes
+}
+
+proc geometry {wire} {
+  return [lsort -unique [wire_shapes $wire]]
+}
+
 # A wire as a list of decoder operations. The decoder's patch rectangles are not reachable from Tcl, so they are
 # read from the encoding (a RECT opcode, 14, followed by three operands), in the same order.
 proc decode {wire} {
@@ -195,26 +224,11 @@ proc over_site {box} {
 
 proc blocks_new_cell {net} {
   global pin_layers
-  set boxes [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
-  $boxes begin [$net getWire]
-  while {[$boxes getNextPath $path]} {
-    while {[$boxes getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [list [[$box getTechLayer] getName]]
-      }
-      foreach layer $layers {
-        if {$layer in $pin_layers && [over_site [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]} {
-          return 1
-        }
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape layers x1 y1 x2 y2
+    foreach layer $layers {
+      if {$layer in $pin_layers && [over_site [list $x1 $y1 $x2 $y2]]} {
+        return 1
       }
     }
   }
@@ -272,11 +286,12 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   set before [signature $wire]
   set ops [decode $wire]
+  set shapes [geometry $wire]
   encode $net $ops FIXED
   if {[signature [$net getWire]] ne $before} {
     error "eco: [$net getName]: its wire changed when it was fixed"
   }
-  dict set fixed [$net getName] [list $before $ops]
+  dict set fixed [$net getName] [list $before $ops $shapes]
 }
 puts "eco: [dict size $fixed] nets fixed"
 set to_route {}
@@ -323,22 +338,32 @@ if {[catch {tee -file $route_log $command} message]} {
   error $message
 }
 
-# The fixed nets must come back as they went in; they are then marked ROUTED again.
+# The fixed nets must keep their shapes. Each gets its own encoding back, marked ROUTED again.
 set moved {}
+set rewritten 0
 dict for {name state} $fixed {
   set net [$block findNet $name]
-  lassign $state before ops
-  if {[$net getWire] eq "NULL" || [signature [$net getWire]] ne $before} {
+  lassign $state before ops shapes
+  if {[$net getWire] eq "NULL"} {
     lappend moved $name
     continue
+  }
+  if {[signature [$net getWire]] ne $before} {
+    if {[geometry [$net getWire]] ne $shapes} {
+      lappend moved $name
+      continue
+    }
+    incr rewritten
   }
   encode $net $ops ROUTED
   if {[signature [$net getWire]] ne $before} {
     error "eco: $name: its wire did not come back as it went in"
   }
 }
+puts "eco: $rewritten fixed nets came back from the router in another encoding of the same shapes"
 if {[llength $moved]} {
   write_list $build_dir/${stage}_moved.txt $moved
+  save_design ${stage}_route_moved.odb
   error "eco: the router changed [llength $moved] fixed nets, listed in ${stage}_moved.txt"
 }
 write_list $build_dir/${stage}_rerouted.txt [dict keys $changed]

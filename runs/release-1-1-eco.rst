@@ -137,3 +137,30 @@ released from the start.
 
 Not run for 1.1: the release run's sign-off and own checks (scan flush, four-state simulation, clock tree, Vt mix,
 layout, link), the 1.1 views and their model and pin checks, and a record row in signoff.csv.
+
+Routing in the database (run E2)
+--------------------------------
+
+The third way replaced the scratch session. Every released net that keeps its connections has its wiring encoded
+``FIXED`` in the ECO database itself, and the router then takes the design as incremental. E2 ran eco/route.tcl with
+8 threads on the development build's netlist stage (1_netlist.odb before the scan stitching): 1,935 nets lost their
+wires, 1,192 of them released nets whose M1, V1 or M2 shapes crossed a new cell, 69,497 nets were fixed, and 3,544
+nets without wires were routed.
+
+.. code-block:: text
+
+   [INFO GRT-0014] Routed nets: 3544
+   [INFO DRT-0157] Number of guides:     61838
+   [INFO DRT-0184] Done with 27254 vertical wires in 9 frboxes and 20731 horizontal wires in 4 frboxes.
+   [INFO DRT-0199]   Number of violations = 7782.      (iteration 0, 16:50)
+   [INFO DRT-0199]   Number of violations = 485.       (iteration 1, 17:48)
+   [ERROR DRT-1231] Pin u_log.g_component\[1\].row_carry\[15\]$_DFF_P_/SI does not have access point
+
+Global routing and track assignment saw the changed nets alone (61,838 guides and 48,000 track wires, against
+634,998 and 504,000 in 1.0's full route). The first two passes still took as long as 1.0's (17:55 and 17:53), since
+the router's workers visit the whole die and check every fixed shape, but the violations fell to 485 after the
+second pass, where the scratch session's rounds had left 665 and 426 that they could not clear. The third pass
+stopped on DRT-1231. The pin's net, ``_003252_``, was fixed and neither changed nor near a new cell: the router
+builds the terminals of every net with shapes in a worker, fixed ones too, and fails when a pin's access points all
+lie just outside the worker's box. The stage now lists such nets, and the round runs again with their wires removed
+(eco/route.sh). E2 was stopped there, so it did not show whether the fixed nets come back unchanged.

@@ -18,14 +18,15 @@ openroad=(openroad -exit -no_init -threads "${NUM_CORES:-8}")
 from=$database
 list=$nets
 sites=$cells
+boxes=
 for round in $(seq 1 $rounds); do
   name=${stage}_$round
 
   # A round that stops on a pin without access point runs again with that pin's net unrouted too.
   for attempt in 1 2 3; do
     rm -f "$flow/${name}_no_access.txt"
-    if ECO_STAGE=$name ECO_DB=$from ECO_NETS=$list ECO_CELLS=$sites ECO_NEIGHBOURS=$((round > 1)) \
-      "${openroad[@]}" eco/route.tcl > "$flow/logs/${name}_route.log" 2>&1; then
+    if env ECO_STAGE=$name ECO_DB=$from ECO_NETS=$list ECO_CELLS=$sites ECO_NEIGHBOURS=$((round > 1)) \
+      ${boxes:+ECO_BOXES=$boxes} "${openroad[@]}" eco/route.tcl > "$flow/logs/${name}_route.log" 2>&1; then
       break
     fi
     tail -5 "$flow/logs/${name}_route.log"
@@ -38,7 +39,7 @@ for round in $(seq 1 $rounds); do
   done
   sort -u "$flow/${stage}_rerouted.txt" "$flow/${name}_rerouted.txt" -o "$flow/${stage}_rerouted.txt"
   python3 eco/new_violations.py "$flow/released_drc.rpt" "$flow/reports/${name}_route_drc.rpt" \
-    > "$flow/${name}_violators.txt"
+    "$flow/${name}_violations.txt" > "$flow/${name}_violators.txt"
   if [ ! -s "$flow/${name}_violators.txt" ]; then
     cp "$flow/${name}_route.odb" "$flow/${stage}_route.odb"
     echo "route: $(wc -l < "$flow/${stage}_rerouted.txt") nets routed in $round rounds"
@@ -49,6 +50,7 @@ for round in $(seq 1 $rounds); do
   echo "route: round $((round + 1)) for $(wc -l < "$flow/${name}_violators.txt") nets"
   from=${name}_route.odb
   list=${name}_violators.txt
+  boxes=${name}_violations.txt
   sites=${stage}_no_cells.txt
 done
 echo "route: $(wc -l < "$flow/${name}_violators.txt") nets still break the rules after $rounds rounds"

@@ -7,7 +7,8 @@
 # ECO_STAGE   name of this round; writes ${stage}_route.odb, ${stage}_rerouted.txt, reports/${stage}_route_drc.rpt
 # ECO_NETS    nets whose wires go, one a line (changed connections, and neighbours released by an earlier round)
 # ECO_CELLS   new cells: a net with M1, V1 or M2 shapes over one of them loses its wires too, unless it is a clock net
-# ECO_NEIGHBOURS  1 when ECO_NETS are the nets beside violations of an earlier round, of which clock nets stay fixed
+# ECO_NEIGHBOURS  1 when ECO_NETS are the nets of violations of an earlier round, of which clock nets stay fixed
+# ECO_BOXES   those violations' boxes in um, one a line
 source flow/open.tcl
 source eco/lists.tcl
 set stage $::env(ECO_STAGE)
@@ -249,6 +250,41 @@ foreach name [read_list $build_dir/$::env(ECO_NETS)] {
   }
   dict set changed $name 1
 }
+# Beside a violation that an earlier round left, every fixed net within reach of it is released too, clock nets
+# aside, so that the router has room to route the violating nets again.
+set reach 1000
+set crowded {}
+if {[info exists ::env(ECO_BOXES)]} {
+  set scale [$block getDbUnitsPerMicron]
+  set boxes [lmap line [read_list $build_dir/$::env(ECO_BOXES)] {
+    lassign $line x1 y1 x2 y2
+    list [expr {round($x1 * $scale) - $reach}] [expr {round($y1 * $scale) - $reach}] \
+      [expr {round($x2 * $scale) + $reach}] [expr {round($y2 * $scale) + $reach}]
+  }]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [is_clock $net] || [dict exists $changed [$net getName]]} {
+      continue
+    }
+    foreach shape [wire_shapes [$net getWire]] {
+      lassign $shape - x1 y1 x2 y2
+      set near 0
+      foreach box $boxes {
+        lassign $box a b c d
+        if {$x1 < $c && $x2 > $a && $y1 < $d && $y2 > $b} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        lappend crowded [$net getName]
+        dict set changed [$net getName] 1
+        break
+      }
+    }
+  }
+  puts "eco: [llength $crowded] nets released beside [llength $boxes] violations"
+}
+
 set released {}
 set clock_blocking {}
 foreach net [$block getNets] {

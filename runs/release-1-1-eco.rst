@@ -164,3 +164,23 @@ stopped on DRT-1231. The pin's net, ``_003252_``, was fixed and neither changed 
 builds the terminals of every net with shapes in a worker, fixed ones too, and fails when a pin's access points all
 lie just outside the worker's box. The stage now lists such nets, and the round runs again with their wires removed
 (eco/route.sh). E2 was stopped there, so it did not show whether the fixed nets come back unchanged.
+
+Run E3 repeated it on the development build after the scan stitching (1_netlist.odb with 2,421 changed nets):
+1,971 nets lost their wires (1,159 released over new cells), 69,461 were fixed and 3,580 routed. The router met no
+pin without access point this time and went from 8,030 violations after the first pass to 517, 301, 30 and then 1,
+which stayed through the 20th iteration (43 minutes in all, 27.2 GB at most):
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:eco_net__029897_ net:clknet_4_5_0_u_grade.g_stage_gate\[4\].u_gate.gated_clk
+           bbox = (160.9870, 43.8120) - (161.0240, 43.8300) on Layer M2
+
+The fixed net is a clock leaf without a non-default rule, whose M2 runs where the new net must cross, and the router
+could rip up nothing around it because every neighbour was fixed. A next round that reroutes only the two nets of
+the marker would find the same wall, so a round now also releases every fixed net within 1 um of each remaining
+violation, clock nets aside (39 nets for this one). E3's own result was lost: eco/route.tcl was edited while the run
+was in the router, and OpenROAD, which reads a script as it runs it, stopped on the changed text after the router
+had finished. Nothing was saved, so E3 did not show whether the fixed nets came back unchanged. The router's writer
+leaves a net whose first path is FIXED as it is, so their encodings are expected to come back as they went in,
+which the stage checks.

@@ -37,31 +37,6 @@ proc signature {wire} {
   return $items
 }
 
-# A wire's shapes, each with the layers that it takes
-proc wire_shapes {wire} {
-  set boxes {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
-      lappend boxes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-    }
-  }
-  return $boxes
-}
-
 proc geometry {wire} {
   return [lsort -unique [wire_shapes $wire]]
 }

@@ -137,6 +137,26 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - 1.0: 0; 1.1: not reached
      - 1.0 as R5
      - release-1-1-eco.rst
+   * - E2
+     - before 660b85a
+     - 1.1 routing in the database on a copy of R5, stopped in the router's third pass (DRT-1231)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 485 after the second pass
+     - not measured
+     - release-1-1-eco.rst
+   * - E3
+     - d92b604 (route.tcl edited during the run)
+     - 1.1 routing with the scan stitching on a copy of R5, 20 router passes, result not saved
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1 short beside a fixed clock leaf
+     - not measured
+     - release-1-1-eco.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
 

@@ -382,73 +382,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-
-# A new cell whose pin lies under a clock net's M2 or V1 cannot be reached once that clock wire is fixed, and clock
-# nets are never rerouted for the ECO, so such a cell is moved two rows and placed again, at most five times.
-set clock_shapes {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL" ||
-      ([dict exists $released_nets [$net getName]] && [dict get $released_nets [$net getName]] ne [connections $net])} {
-    continue
-  }
-  foreach shape [wire_shapes [$net getWire]] {
-    lassign $shape layers x1 y1 x2 y2
-    if {[lsearch -exact $layers M2] >= 0} {
-      dict lappend clock_shapes [expr {$y1 / 2000}] [list $x1 $y1 $x2 $y2]
-    }
-  }
-}
-
-proc under_clock {inst} {
-  global clock_shapes
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" || [$iterm isClocked] || [[$iterm getNet] getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set box [$iterm getBBox]
-    for {set bin [expr {[$box yMin] / 2000}]} {$bin <= [$box yMax] / 2000} {incr bin} {
-      if {![dict exists $clock_shapes $bin]} {
-        continue
-      }
-      foreach shape [dict get $clock_shapes $bin] {
-        lassign $shape x1 y1 x2 y2
-        if {$x1 < [$box xMax] && $x2 > [$box xMin] && $y1 < [$box yMax] && $y2 > [$box yMin]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
-}
-
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set clock_moves {}
-for {set attempt 1} {$attempt <= 5} {incr attempt} {
-  set blocked [lsearch -all -inline -not -exact [lmap inst $created {expr {[under_clock $inst] ? $inst : ""}}] {}]
-  if {![llength $blocked]} {
-    break
-  }
-  foreach inst $blocked {
-    $inst setPlacementStatus PLACED
-    lassign [$inst getLocation] x y
-    set step [expr {($attempt % 2 ? 2 : -2) * $row_height}]
-    $inst setLocation $x [expr {max([$core yMin], min([$core yMax] - $row_height, $y + $step))}]
-    lappend clock_moves [$inst getName]
-  }
-  foreach inst $created {
-    if {$inst ni $blocked} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst $created {
-    $inst setPlacementStatus PLACED
-  }
-}
-if {[llength $blocked]} {
-  error "eco: [llength $blocked] new cells still have a pin under a clock wire"
-}
-puts "eco: [llength [lsort -unique $clock_moves]] new cells moved off clock wires"
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }

@@ -26,7 +26,7 @@ for round in $(seq 1 $rounds); do
   for attempt in 1 2 3; do
     rm -f "$flow/${name}_no_access.txt"
     if env ECO_STAGE=$name ECO_DB=$from ECO_NETS=$list ECO_CELLS=$sites ECO_NEIGHBOURS=$((round > 1)) \
-      ${boxes:+ECO_BOXES=$boxes} "${openroad[@]}" eco/route.tcl > "$flow/logs/${name}_route.log" 2>&1; then
+      ${boxes:+ECO_BOXES=$boxes} ECO_MOVABLE=$cells "${openroad[@]}" eco/route.tcl > "$flow/logs/${name}_route.log" 2>&1; then
       break
     fi
     tail -5 "$flow/logs/${name}_route.log"

@@ -9,6 +9,7 @@
 # ECO_CELLS   new cells: a net with M1, V1 or M2 shapes over one of them loses its wires too, unless it is a clock net
 # ECO_NEIGHBOURS  1 when ECO_NETS are the nets of violations of an earlier round, of which clock nets stay fixed
 # ECO_BOXES   those violations' boxes in um, one a line
+# ECO_MOVABLE the ECO's new cells, which may move off a clock wire at a violation
 source flow/open.tcl
 source eco/lists.tcl
 set stage $::env(ECO_STAGE)
@@ -213,6 +214,7 @@ proc blocks_new_cell {net} {
 
 # changed nets lose their wires; a released net over a new cell's pins is released, unless it is a clock net
 set changed {}
+set clocks_kept {}
 set neighbours [expr {[info exists ::env(ECO_NEIGHBOURS)] && $::env(ECO_NEIGHBOURS)}]
 foreach name [read_list $build_dir/$::env(ECO_NETS)] {
   set net [$block findNet $name]
@@ -221,6 +223,7 @@ foreach name [read_list $build_dir/$::env(ECO_NETS)] {
   }
   if {$neighbours && [is_clock $net]} {
     puts "eco: clock net $name beside a violation kept fixed"
+    lappend clocks_kept $name
     continue
   }
   dict set changed $name 1
@@ -258,6 +261,69 @@ if {[info exists ::env(ECO_BOXES)]} {
     }
   }
   puts "eco: [llength $crowded] nets released beside [llength $boxes] violations"
+
+  # A new cell with a pin at a violation whose other net is a fixed clock net cannot be reached while that clock
+  # wire stays, so it moves two rows and is legalized with every other cell locked, and its nets are routed again.
+  set clock_marked [expr {[llength $clocks_kept] > 0}]
+  set moved_cells {}
+  foreach name [expr {$clock_marked ? [read_list $build_dir/$::env(ECO_MOVABLE)] : {}}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      foreach box $boxes {
+        lassign $box a b c d
+        if {[$pin xMin] < $c - $reach && [$pin xMax] > $a + $reach && [$pin yMin] < $d - $reach && [$pin yMax] > $b + $reach} {
+          lappend moved_cells $inst
+        }
+      }
+    }
+  }
+  set moved_cells [lsort -unique $moved_cells]
+  if {[llength $moved_cells]} {
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_cells} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    # a locked copy holds each old site, so that the legalizer cannot put the cell back
+    set holders {}
+    foreach inst $moved_cells {
+      lassign [$inst getLocation] x y
+      set holder [odb::dbInst_create $block [$inst getMaster] eco_site_holder_[llength $holders]]
+      $holder setOrient [$inst getOrient]
+      $holder setLocation $x $y
+      $holder setPlacementStatus LOCKED
+      lappend holders $holder
+      $inst setLocation $x [expr {$y + 2 * $row_height}]
+    }
+    detailed_placement
+    foreach holder $holders {
+      odb::dbInst_destroy $holder
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $moved_cells {
+      puts "eco: [$inst getName] moved to [$inst getLocation] off a clock wire"
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![is_clock $net]} {
+          dict set changed [$net getName] 1
+        }
+      }
+    }
+    write_list $build_dir/${stage}_moved_cells.txt [lmap inst $moved_cells {$inst getName}]
+  }
 }
 
 set released {}

@@ -383,8 +383,15 @@ $(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
 	fi
 
 # fill, DEF, netlist and parasitics
-$(ECO_KEYS)/final.key: $(ECO_FLOW)/3_route.odb FORCE
-	@$(STAMP) $@ eco/final.tcl $(COMMON) $(ECO_FLOW)/3_route.odb
+# the last setup misses at SS, closed by flavor swaps that move no cell and no wire
+$(ECO_KEYS)/4_swap.key: $(ECO_FLOW)/3_route.odb FORCE
+	@$(STAMP) $@ eco/swap.tcl eco/lists.tcl $(COMMON) $(SDC) $(ECO_FLOW)/3_route.odb
+
+$(ECO_FLOW)/4_swap.odb: $(ECO_KEYS)/4_swap.key
+	$(ECO_OPENROAD) eco/swap.tcl 2>&1 | tee $(ECO_LOGS)/4_swap.log
+
+$(ECO_KEYS)/final.key: $(ECO_FLOW)/4_swap.odb FORCE
+	@$(STAMP) $@ eco/final.tcl $(COMMON) $(ECO_FLOW)/4_swap.odb
 
 $(ECO_FLOW)/final.odb: $(ECO_KEYS)/final.key
 	$(ECO_OPENROAD) eco/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log

@@ -370,7 +370,7 @@ The 1.0 RTL, bench, model, constraints and flow stay as they are, and ``make sig
 * On the released database, the changed registers' data inputs are cut, and every cell left with no load is removed. The changed registers' cones of the new netlist are then copied in, connected at their edges to the released nets of the same registers, ports and SRAM pins. So only the logic behind changed registers is replaced, and all else, including what such a cone shares with unchanged registers, stays in place.
 * New cells are put at the mean of the cells they connect to and legalized into free sites with every released cell fixed. Each new register joins the nearest ungated leaf of ``pix_clk`` that has taken fewer than eight.
 * Only nets whose connections changed lose their wires, and with them the released nets whose M1, V1 or M2 shapes cross a new cell, which would block its pins. Every other routed net, clock nets and nets with a non-default rule included, is marked ``FIXED`` in the database itself. The detailed router then treats the design as incremental: it routes only the nets without wires, on global-routing guides given to those nets alone, never rips up a fixed net, and checks every rule, corner and end-of-line spacing among them, against the fixed wires. The fixed nets are compared with their state before routing and marked ``ROUTED`` again. The router's checker flags about 700 markers on the released layout that sign-off accepts, so only markers that the released layout lacks count. Where one remains, the non-clock nets beside it, fixed ones included, lose their wires and are routed again in a further round.
-* Timing is then repaired on extracted parasitics. Only the new cells and the changed nets may change. Where the new sinks on a leaf make a released path miss hold, a delay cell goes in front of that endpoint. The nets that the repair changed are routed again the same way, and fill, the GDS and the picture follow. Released fill stays wherever no new cell took its sites.
+* Timing is then repaired on extracted parasitics. Only the new cells and the changed nets may change. Where the new sinks on a leaf make a released path miss hold, a delay cell goes in front of that endpoint. The repair may move only the cells that it adds or widens, so that no cell comes to sit under a fixed wire after routing. The nets that the repair changed are routed again the same way, the last setup misses at SS are closed by giving cells on the failing paths their SLVT twin, which has the same footprint and pins, and fill, the GDS and the picture follow. Released fill stays wherever no new cell took its sites.
 * Why so: a new implementation would move every cell and wire and repeat 1.0's sign-off from nothing, and the die would have to take a new layout of every copy. The ECO keeps the ports, pins, pin order, outline and, except for the removed cells, the placement of 1.0, and its own sign-off proves that.
 
 The ECO's own sign-off (``signoff/icc_clamp.toml``) holds the ports, pins, pin order, outline and placement of 1.0 frozen, and bounds the size of the change by goals derived from the synthesized change (build/eco/flow/reports/cones.txt). The patched netlist differs from 1.0 in 74 changed and 89 new registers, whose cones hold 1,520 cells, so the ECO adds 1,609 cells before repair. The bound on added cells is 1,770, which leaves 10% for the repair's buffers and delay cells. No released cell may move. The change without scan connects 2,354 nets anew, 743 of them released nets that lose their wires. Releasing the nets that cross the new cells' sites and routing again the nets beside each remaining violation can reroute as many again, so the bound on rerouted nets is three times the changed nets, 7,062, a tenth of the block's 73,041 nets. The scan links and scan-enable loads of the new registers add 67 changed nets (2,421 in all), which the bound still covers. The 440 released cells that the ECO removes are the 1.0 logic in front of the changed registers. Sign-off's frozen placement counts each removal, so they are listed by name in ``signoff/icc_clamp.frozen.toml``, which ``make eco-frozen`` writes from the ECO stage's report.

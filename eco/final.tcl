@@ -1,5 +1,5 @@
 source flow/open.tcl
-open_design 3_route.odb
+open_design 4_swap.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -81,11 +81,14 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $eco_hold_mar
   # are placed and routed after this estimate.
   repair_hold $eco_hold_margin
 
+  # Every cell that was placed before keeps its site unless the repair widened it. In run R7 the legalizer moved
+  # flavor-swapped new registers under fixed clock wires, which then shorted to them.
   set locked {}
+  set db [ord::get_db]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before $name] && [[$db findMaster [lindex [dict get $before $name] 0]] getWidth] ==
+        [[$inst getMaster] getWidth] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

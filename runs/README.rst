@@ -157,11 +157,21 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - 1 short beside a fixed clock leaf
      - not measured
      - release-1-1-eco.rst
+   * - R7
+     - 660b85a for 1.0, then dd44f1e and a056e88 for the ECO
+     - 1.0 sign-off from a clean checkout (PASS), then the 1.1 ECO to GDS and sign-off (3 checks fail)
+     - 1.0 as R5; 1.1: -1.7
+     - 1.1: -1.7
+     - 1.0 as R5; 1.1: 0.3
+     - 0
+     - 1.0: 0; 1.1: router 0, sign-off 6 shorts and 4 spacing markers
+     - 1.0 as R5
+     - release-1-1-eco.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
 
 The pictures in images/ are made by ``scripts/layout_image.tcl``: placed.png from the placed database of run P3, and
 routed.png with its larger copy routed_large.png (``make final``, build/flow/routed.png) from the routed database of
-run R5, with the M4 and M5 wires alone. eco.png shows the development ECO database of run E1 with the cells that the
+run R5, with the M4 and M5 wires alone. eco.png shows the ECO database of run R7 with the cells that the
 ECO added highlighted (``make eco``, build/eco/flow/routed.png). runs/signoff.csv holds the figures that ``signoff run --record`` wrote for run
 R5, and reports/ holds excerpts of its sign-off, routed timing, clock tree and own checks.

@@ -77,7 +77,7 @@ E1 carried the change into a copy of R5's routed database with the development s
      - 276.1, 63.7
 
 The eight new sinks on some ungated leaves raised sign-off's pix_clk skew by 10 ps. The added cells sit in two
-clusters (images/eco.png): the clamp between the re-encode stage-4 registers and the
+clusters (images/eco.png now shows R7's ECO database, with the same two): the clamp between the re-encode stage-4 registers and the
 output registers, and the new response logic beside ``icc_config``'s result registers in the middle of the die.
 The failures were the routing and DRC spacing between new and held wires, the supply pins of 2 delay cells and of
 the fill that came back after the DEF round trip (and with them the drop), two video inputs read ahead of their port
@@ -184,3 +184,101 @@ was in the router, and OpenROAD, which reads a script as it runs it, stopped on 
 had finished. Nothing was saved, so E3 did not show whether the fixed nets came back unchanged. The router's writer
 leaves a net whose first path is FIXED as it is, so their encodings are expected to come back as they went in,
 which the stage checks.
+
+Run R7
+------
+
+R7 is the release run of this round. ``make signoff RECORD=1`` with 8 threads in a clean checkout of 660b85a, with
+build/ in an empty folder and an empty home folder, built 1.0 from synthesis in 1 hour 40 minutes and signed it off
+on the split configuration: SIGNOFF PASS at ``icc`` with 28 checks, lock included, the same figures as R5 (setup
++9.0 ps at SS, hold +3.6 ps at FF, written again unchanged to signoff.csv by ``--record``), and every own check
+passing (GDS, scan flush of one copy and of two stacked copies, four-state simulation, clock tree at 335.6 and
+63.2 ps, Vt mix 9.2%, layout, abutted link in both modes at SS and FF, models and pins).
+
+Its ECO part then synthesized the patched RTL and compared the cones as before (74 changed and 89 new registers,
+1,520 cone cells), and the netlist stage added 1,609 cells, removed 440 and stitched the 89 new registers into
+chains 2, 3 and 4 (1,052, 1,094 and 1,096 flip-flops). Its routing stage was stopped and started again twice in
+the same build folder, each time from the routing stage, as the scripts changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Rounds
+     - Result
+   * - 660b85a
+     - none
+     - stopped at the start of routing, to take the retry for pins without access point (dd44f1e)
+   * - dd44f1e
+     - 1 and 2, 8 threads
+     - round 1 as E3 (8,030, 517, 301, 30 and then 1 violation, every one of the 69,461 fixed nets back unchanged);
+       round 2 released 123 fixed nets within 1 um of the short and routed 124 nets, and the same short came back
+       36 nm to the west (304, 30, 14, 3, then 1)
+   * - c444a14
+     - none
+     - the netlist stage stopped: after five moves of two rows, 73 of the new cells with a pin under a fixed clock
+       M2 wire were still under one
+   * - a056e88
+     - from round 1 again, 14 threads
+     - see below
+
+With a056e88 and 14 threads, round 1 went as before (8,030, 517, 301, 30, then the one short, in 25 minutes, with
+every fixed net back unchanged). Round 2 released the 123 fixed nets within 1 um of the short, moved
+``eco__089544_`` from y = 43.74 to 38.61 um with its old site held, and routed 124 nets clean in 17 minutes (360,
+33, 16 and 0 violations), again with every fixed net back unchanged. The routing stage thus rerouted 3,600 nets, and
+no clock net.
+
+The repair on the extracted routing found setup at -50.0 ps and hold at -52.0 ps on its two corners. It resized 12
+cells, put a delay cell ahead of two released endpoints (``u_qualify.rsp_data[20]`` and an SRAM address pin),
+inserted 30 hold buffers, and changed 140 nets, which the second routing stage routed again. The resizer reported
+that it could not repair every setup endpoint, and hold to 5 ps everywhere.
+
+The second routing stage routed the 140 nets that the repair changed, with the nets crossing its 74 new or moved
+cells (279 nets), clean in one round, again with every fixed net back unchanged. Fill, GDS and picture followed
+(images/eco.png, new cells highlighted), and the ECO database was timed in both modes at both corners
+(reports/r7-clamp-signoff.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - 1.0 (R7)
+     - 1.1 (R7's ECO)
+   * - ``func`` SS, setup / hold (ps)
+     - +9.0 / -
+     - -1.7 (1 endpoint) / +22.5
+   * - ``func`` FF, hold (ps)
+     - +3.6
+     - +0.3
+   * - ``shift`` SS, setup / hold (ps)
+     - met
+     - +227.9 / +26.4
+   * - ``shift`` FF, hold (ps)
+     - met
+     - +6.2
+
+Sign-off of the ECO database passed lock, size, placement, structure, crossings, macros, bench (16 runs), parasitics,
+equivalence, corners, design, coverage, frozen (440 listed removals), exceptions, constraints, clocks, SDC, power,
+gate simulation, mutants, RTL match and goals (11 of 11: latency 46, throughput 1, and the bounds on added, moved
+and rerouted cells and nets), and the grid, static drop, electrical and DRC checks whose rows signoff/pending held
+from E1. It failed on three items:
+
+- slack: -1.7 ps at SS in ``func`` from ``s_axis_tuser`` to ``u_config.swap_armed``, through released cells only,
+  with the AND3 ahead of the register driving 14.2 fF at 185 ps of slew.
+- routing: six shorts on M2, between fixed clock leaves and scan-enable nets that gained new registers' SE pins
+  (net8359, net8366, net8383, net8385) or the new register ``u_reencode.clamp_rsp_valid``, three end-of-line
+  keep-outs against the new register ``u_reencode.swap[3]`` and one corner spacing on net8287.
+- lvs: the same shorts, as four shorts in the GDS.
+
+The router reported none of these, because they lie between fixed shapes: a clock wire that stayed fixed and the
+pins or insides of cells that moved after routing. The repair had resized twelve cells, eleven of them flavor swaps,
+and its legalizer left in place only the cells whose master had not changed, so it moved flavor-swapped new
+registers into sites under fixed clock wires (74 moves). The repair now keeps every cell whose width did not change
+in its site. The setup miss is closed by a new stage (eco/swap.tcl) that gives the cells on failing paths their
+SLVT twin, hold and delay cells excepted: on R7's routed ECO database it swapped ``_120274_`` (AND3x1) and timed
++5.8 ps at SS. A first version also swapped two hold cells, and was changed to leave them, since that would spend
+the +0.3 ps of hold at FF.
+
+Not run for 1.1 in R7: the own checks of the ECO database were started after sign-off and are not recorded here, the
+1.1 views were not written from it, and the DRC deck ran on its GDS with the default seed only (50 of 250 windows).
+The new repair lock and the swap stage have not been run through routing and sign-off.

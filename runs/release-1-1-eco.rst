@@ -257,9 +257,9 @@ cells (279 nets), clean in one round, again with every fixed net back unchanged.
      - met
      - +6.2
 
-Sign-off of the ECO database passed lock, size, placement, structure, crossings, macros, bench (16 runs), parasitics,
+Sign-off of the ECO database ended in SIGNOFF FAIL with 23 checks passed. It passed lock, size, placement, structure, crossings, macros, bench (16 runs), parasitics,
 equivalence, corners, design, coverage, frozen (440 listed removals), exceptions, constraints, clocks, SDC, power,
-gate simulation, mutants, RTL match and goals (11 of 11: latency 46, throughput 1, and the bounds on added, moved
+gate simulation, mutants, faults (10 of 10), RTL match and goals (11 of 11: latency 46, throughput 1, and the bounds on added, moved
 and rerouted cells and nets), and the grid, static drop, electrical and DRC checks whose rows signoff/pending held
 from E1. It failed on three items:
 

@@ -251,9 +251,12 @@ check-scan: $(FINAL_DB)
 	SCAN_WORK=$(CHECKS_DIR)/scan SCAN_CHAINS=$(CHECK_BUILD)/scan_chains.txt tests/scan/run.sh $(FINAL_DB) 2>&1 \
 	  | tee $(CHECK_LOGS)/check_scan.log
 
+# The four-state check names its RTL apart from RTL_DIR, which the checks' sub-make must not change: with it, 1.0's
+# synthesis key would see the patched RTL and rebuild the released flow.
+FOURSTATE_RTL ?= $(RTL_DIR)
 check-fourstate:
 	mkdir -p $(CHECK_LOGS)
-	FOURSTATE_WORK=$(CHECKS_DIR)/fourstate tests/fourstate/run.sh $(RTL_DIR) 2>&1 | tee $(CHECK_LOGS)/check_fourstate.log
+	FOURSTATE_WORK=$(CHECKS_DIR)/fourstate tests/fourstate/run.sh $(FOURSTATE_RTL) 2>&1 | tee $(CHECK_LOGS)/check_fourstate.log
 
 check-vt: $(FINAL_DB)
 	BUILD_DIR=$(CHECK_BUILD) VT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_vt.tcl 2>&1 | tee $(CHECK_LOGS)/check_vt.log
@@ -422,7 +425,7 @@ eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/routed.png $(ECO_FLOW)/reports/final_timi
 eco-frozen: $(ECO_FLOW)/1_netlist.odb
 	$(PYTHON) eco/frozen.py $(ECO_FLOW)/reports/netlist.txt $(RELEASED) > signoff/icc_clamp.frozen.toml
 
-ECO_CHECKS := CHECK_BUILD=$(ECO_FLOW) CHECKS_DIR=$(ECO)/checks RTL_DIR=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO)/views
+ECO_CHECKS := CHECK_BUILD=$(ECO_FLOW) CHECKS_DIR=$(ECO)/checks FOURSTATE_RTL=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO)/views
 
 eco-checks: eco
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)

@@ -279,6 +279,12 @@ SLVT twin, hold and delay cells excepted: on R7's routed ECO database it swapped
 +5.8 ps at SS. A first version also swapped two hold cells, and was changed to leave them, since that would spend
 the +0.3 ps of hold at FF.
 
-Not run for 1.1 in R7: the own checks of the ECO database were started after sign-off and are not recorded here, the
-1.1 views were not written from it, and the DRC deck ran on its GDS with the default seed only (50 of 250 windows).
+The own checks of the ECO database did not run. Their sub-make was given ``RTL_DIR`` for the four-state check, so
+1.0's synthesis key saw the patched RTL, and the first check (the GDS check, through the ECO's chain of stages back to
+the released database) began to rebuild 1.0 from synthesis with the patched RTL. It was stopped at 1.0's global
+routing, so R7's build folder holds 1.0's final database and sign-off as built, but intermediate 1.0 databases from
+the patched RTL. The four-state check now takes its RTL as ``FOURSTATE_RTL``, and ``make -n`` of the ECO's checks
+then stamps 1.0's synthesis with rtl/ alone.
+
+Not run for 1.1 in R7: the own checks of the ECO database, the 1.1 views, and the DRC deck ran on its GDS with the default seed only (50 of 250 windows).
 The new repair lock and the swap stage have not been run through routing and sign-off.

@@ -387,8 +387,11 @@ $(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
 
 # fill, DEF, netlist and parasitics
 # the last setup misses at SS, closed by flavor swaps that move no cell and no wire
-$(ECO_KEYS)/4_swap.key: $(ECO_FLOW)/3_route.odb FORCE
-	@$(STAMP) $@ eco/swap.tcl eco/lists.tcl $(COMMON) $(SDC) $(ECO_FLOW)/3_route.odb
+$(ECO_FLOW)/3_route.spef: $(ECO_FLOW)/3_route.odb flow/extract.tcl
+	EXTRACT_DB=3_route.odb $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/3_extract.log
+
+$(ECO_KEYS)/4_swap.key: $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/3_route.spef FORCE
+	@$(STAMP) $@ eco/swap.tcl eco/lists.tcl $(COMMON) $(SDC) $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/3_route.spef
 
 $(ECO_FLOW)/4_swap.odb: $(ECO_KEYS)/4_swap.key
 	$(ECO_OPENROAD) eco/swap.tcl 2>&1 | tee $(ECO_LOGS)/4_swap.log

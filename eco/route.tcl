@@ -234,10 +234,12 @@ set reach 1000
 set crowded {}
 if {[info exists ::env(ECO_BOXES)]} {
   set scale [$block getDbUnitsPerMicron]
-  set boxes [lmap line [read_list $build_dir/$::env(ECO_BOXES)] {
-    lassign $line x1 y1 x2 y2
-    list [expr {round($x1 * $scale) - $reach}] [expr {round($y1 * $scale) - $reach}] \
-      [expr {round($x2 * $scale) + $reach}] [expr {round($y2 * $scale) + $reach}]
+  set markers [lmap line [read_list $build_dir/$::env(ECO_BOXES)] {
+    lmap value [lrange $line 0 3] {expr {round($value * $scale)}}
+  }]
+  set boxes [lmap marker $markers {
+    lassign $marker x1 y1 x2 y2
+    list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]
   }]
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [is_clock $net] || [dict exists $changed [$net getName]]} {
@@ -264,9 +266,9 @@ if {[info exists ::env(ECO_BOXES)]} {
 
   # A new cell with a pin at a violation whose other net is a fixed clock net cannot be reached while that clock
   # wire stays, so it moves two rows and is legalized with every other cell locked, and its nets are routed again.
-  set clock_marked [expr {[llength $clocks_kept] > 0}]
   set moved_cells {}
-  foreach name [expr {$clock_marked ? [read_list $build_dir/$::env(ECO_MOVABLE)] : {}}] {
+  set movable [expr {[llength $clocks_kept] ? [read_list $build_dir/$::env(ECO_MOVABLE)] : {}}]
+  foreach name $movable {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
       continue
@@ -276,9 +278,9 @@ if {[info exists ::env(ECO_BOXES)]} {
         continue
       }
       set pin [$iterm getBBox]
-      foreach box $boxes {
-        lassign $box a b c d
-        if {[$pin xMin] < $c - $reach && [$pin xMax] > $a + $reach && [$pin yMin] < $d - $reach && [$pin yMax] > $b + $reach} {
+      foreach marker $markers {
+        lassign $marker a b c d
+        if {[$pin xMin] < $c && [$pin xMax] > $a && [$pin yMin] < $d && [$pin yMax] > $b} {
           lappend moved_cells $inst
         }
       }

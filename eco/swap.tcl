@@ -6,10 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set margin 2.0
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file mkdir $build_dir/tmp
-write_spef $build_dir/tmp/4_swap.spef
-read_spef $build_dir/tmp/4_swap.spef
+read_spef $build_dir/3_route.spef
 read_constraints func
 set_propagated_clock [all_clocks]
 

@@ -359,7 +359,7 @@ $(ECO_FLOW)/1_netlist.odb: $(ECO_KEYS)/1_netlist.key
 # routing of the changed nets in the database, against every other wire fixed
 ECO_ROUTE := eco/route.sh eco/route.tcl eco/lists.tcl eco/new_violations.py
 
-$(ECO_FLOW)/released_drc.rpt: $(RELEASED) eco/check_drc.tcl eco/check_drc.sh
+$(ECO_FLOW)/released_drc.rpt: $(RELEASED) eco/check_drc.tcl eco/check_drc.sh eco/lists.tcl
 	NUM_CORES=$(NUM_CORES) eco/check_drc.sh $(RELEASED) $@
 
 $(ECO_KEYS)/2_route.key: $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt FORCE
@@ -369,7 +369,18 @@ $(ECO_FLOW)/2_route.odb: $(ECO_KEYS)/2_route.key
 	BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/route.sh 2 1_netlist.odb 1_touched.txt 1_added.txt 2>&1 \
 	  | tee $(ECO_LOGS)/2_route.log
 
-$(ECO_FLOW)/2_route.spef: $(ECO_FLOW)/2_route.odb flow/extract.tcl
+# The router's checker on the four strips after each routing stage, against the released database's markers. The
+# router does not check one fixed shape against another, so a cell under a fixed wire shows only here, and stops the
+# flow before extraction.
+ECO_CHECK_DRC := eco/check_drc.sh eco/check_drc.tcl eco/lists.tcl eco/new_violations.py eco/unseen_violations.py
+
+$(ECO_FLOW)/reports/%_route_check.txt: $(ECO_FLOW)/%_route.odb $(ECO_FLOW)/released_drc.rpt $(ECO_CHECK_DRC)
+	NUM_CORES=$(NUM_CORES) eco/check_drc.sh $< $(ECO_FLOW)/reports/$*_route_drc_all.rpt
+	$(PYTHON) eco/unseen_violations.py $(ECO_FLOW)/released_drc.rpt $(ECO_FLOW)/reports/$*_route_drc_all.rpt \
+	  $(ECO_FLOW)/reports/$*_route_drc_all.rpt.clock_nets $@.partial
+	mv $@.partial $@
+
+$(ECO_FLOW)/2_route.spef: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/reports/2_route_check.txt flow/extract.tcl
 	EXTRACT_DB=2_route.odb $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/2_extract.log
 
 # timing repair of the new cells on extracted parasitics, and routing of the nets that it changed
@@ -387,7 +398,7 @@ $(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
 
 # fill, DEF, netlist and parasitics
 # the last setup misses at SS, closed by flavor swaps that move no cell and no wire
-$(ECO_FLOW)/3_route.spef: $(ECO_FLOW)/3_route.odb flow/extract.tcl
+$(ECO_FLOW)/3_route.spef: $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/reports/3_route_check.txt flow/extract.tcl
 	EXTRACT_DB=3_route.odb $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/3_extract.log
 
 $(ECO_KEYS)/4_swap.key: $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/3_route.spef FORCE

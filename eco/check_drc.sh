@@ -12,3 +12,5 @@ for strip in $(seq 0 $((strips - 1))); do
   [ -f "$2.$strip" ] || { echo "check_drc: no report for strip $strip of $1"; exit 1; }
   cat "$2.$strip" >> "$2"
 done
+[ -s "$2.0.clock_nets" ] || { echo "check_drc: no list of clock nets for $1"; exit 1; }
+mv "$2.0.clock_nets" "$2.clock_nets"

@@ -1,7 +1,15 @@
+source eco/lists.tcl
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set strip $::env(ECO_STRIP)
 set strips $::env(ECO_STRIPS)
+
+# the clock nets, which no ECO stage releases, for telling the markers that no routing round can mend
+if {$strip == 0} {
+  write_list $::env(ECO_REPORT).clock_nets [lmap net [$block getNets] {
+    expr {[is_clock $net] ? [$net getName] : [continue]}
+  }]
+}
 
 # The router's checker takes over 40 GB on the whole die, so it runs on one of several strips, which overlap by 1 um.
 set die [$block getDieArea]

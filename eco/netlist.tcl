@@ -155,14 +155,16 @@ proc eco_net {name} {
         if {$port eq "NULL"} {
           error "eco: no port [dict get $edge name]"
         }
-        # logic reads an input behind its chain of hold and port buffers
+        # Logic reads an input behind its whole chain of hold and port buffers, each the only load of the net before
+        # it. The driver's pin is no load: in run R7, counting it stopped the walk at the first hold buffer, whose
+        # weak output then drove a new cell's wire too.
         set net [$port getNet]
-        while {[llength [$net getITerms]] == 1} {
-          set buffer [[lindex [$net getITerms] 0] getInst]
-          if {![regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+        while {[llength [$net getBTerms]] == ($net eq [$port getNet])} {
+          set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+          if {[llength $sinks] != 1 || ![regexp {^(BUF|HB)} [[[lindex $sinks 0] getMaster] getName]]} {
             break
           }
-          set net [[$buffer findITerm Y] getNet]
+          set net [[[lindex $sinks 0] findITerm Y] getNet]
         }
         return $net
       }
@@ -373,19 +375,12 @@ foreach inst $clocked {
   lappend leaf_report [list [$inst getName] $best [format %.1f [expr {$best_distance / 1000.0}]]]
 }
 
-# legal sites for the new cells, with every released cell fixed
-set fixed {}
-foreach inst [$block getInsts] {
-  if {[dict exists $released_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend fixed $inst
-  }
+# legal sites for the new cells, with every released cell fixed and none under a released clock wire
+proc is_new {inst} {
+  global released_cells
+  return [expr {![dict exists $released_cells [$inst getName]]}]
 }
-detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize is_new [clock_keep_out]
 
 # scan: each new register goes into the pixel chain whose flip-flop lies nearest, just ahead of that flip-flop,
 # so that chain ends, lockup latches and clocks stay as released

@@ -81,22 +81,16 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $eco_hold_mar
   # are placed and routed after this estimate.
   repair_hold $eco_hold_margin
 
-  # Every cell that was placed before keeps its site unless the repair widened it. In run R7 the legalizer moved
-  # flavor-swapped new registers under fixed clock wires, which then shorted to them.
-  set locked {}
-  set db [ord::get_db]
-  foreach inst [$block getInsts] {
+  # Every cell that was placed before keeps its site unless the repair widened it, and no cell goes under a fixed
+  # clock wire. In run R7 the legalizer moved flavor-swapped new registers under fixed clock wires, which then
+  # shorted to them.
+  proc may_move {inst} {
+    upvar #0 before before
     set name [$inst getName]
-    if {[dict exists $before $name] && [[$db findMaster [lindex [dict get $before $name] 0]] getWidth] ==
-        [[$inst getMaster] getWidth] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+    return [expr {![dict exists $before $name] ||
+      [[[ord::get_db] findMaster [lindex [dict get $before $name] 0]] getWidth] != [[$inst getMaster] getWidth]}]
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize may_move [clock_keep_out]
   global_route -end_incremental
 
   # cells that the repair added, resized or moved, and the signal nets that reach them or changed connections
@@ -127,7 +121,6 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $eco_hold_mar
       lappend reroute $name
     }
   }
-  check_placement -verbose
   puts "eco: the repair changed [llength $reroute] nets"
 }
 write_list $build_dir/3_added.txt $added

@@ -20,10 +20,6 @@ set pin_layers {M1 V1 M2}
 set bin 2000
 set end_iteration 20
 
-proc is_clock {net} {
-  return [expr {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"}]
-}
-
 # A wire's encoding, with the wire type left out of path opcodes, for comparing two encodings.
 proc signature {wire} {
   set items {}
@@ -265,7 +261,8 @@ if {[info exists ::env(ECO_BOXES)]} {
   puts "eco: [llength $crowded] nets released beside [llength $boxes] violations"
 
   # A new cell with a pin at a violation whose other net is a fixed clock net cannot be reached while that clock
-  # wire stays, so it moves two rows and is legalized with every other cell locked, and its nets are routed again.
+  # wire stays, so it is legalized again with every other cell locked, its own site and the fixed clock wires kept
+  # out, and its nets are routed again.
   set moved_cells {}
   set movable [expr {[llength $clocks_kept] ? [read_list $build_dir/$::env(ECO_MOVABLE)] : {}}]
   foreach name $movable {
@@ -288,33 +285,13 @@ if {[info exists ::env(ECO_BOXES)]} {
   }
   set moved_cells [lsort -unique $moved_cells]
   if {[llength $moved_cells]} {
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_cells} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    # a locked copy holds each old site, so that the legalizer cannot put the cell back
-    set holders {}
-    foreach inst $moved_cells {
-      lassign [$inst getLocation] x y
-      set holder [odb::dbInst_create $block [$inst getMaster] eco_site_holder_[llength $holders]]
-      $holder setOrient [$inst getOrient]
-      $holder setLocation $x $y
-      $holder setPlacementStatus LOCKED
-      lappend holders $holder
-      $inst setLocation $x [expr {$y + 2 * $row_height}]
-    }
-    detailed_placement
-    foreach holder $holders {
-      odb::dbInst_destroy $holder
-    }
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
+    # The cells' own sites are kept out with the clock wires, so that the legalizer cannot leave them there.
+    set own_sites [lmap inst $moved_cells {
+      set box [$inst getBBox]
+      list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }]
+    set leaving [dict create {*}[concat {*}[lmap inst $moved_cells {list $inst 1}]]]
+    legalize [list dict exists $leaving] [concat [clock_keep_out] $own_sites]
     foreach inst $moved_cells {
       puts "eco: [$inst getName] moved to [$inst getLocation] off a clock wire"
       foreach iterm [$inst getITerms] {

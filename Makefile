@@ -16,6 +16,7 @@ LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+# Stamps run under make -n too, so that a dry run lists only the stages whose inputs changed.
 STAMP := $(PYTHON) scripts/stamp.py
 DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.tcl)
 SDC := constraints/icc_func.sdc constraints/icc_shift.sdc constraints/icc_common.sdc
@@ -36,7 +37,7 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL make -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(SYNTH_SETTINGS)
 
 $(KEYS)/synth.key: FORCE | $(KEYS)
-	@$(STAMP) $@ $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk \
+	+@$(STAMP) $@ $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk \
 	  "DONT_USE_CELLS=$(DONT_USE)" "FLOW_HOME=$(FLOW_HOME)" $(SYNTH_SETTINGS)
 
 $(BUILD_DIR)/1_synth.odb: $(KEYS)/synth.key | $(LOGS) $(REPORTS)
@@ -51,7 +52,7 @@ synth: $(BUILD_DIR)/1_synth.odb
 # own stages: name, script, input, output, other inputs
 define stage
 $(KEYS)/$(1).key: $(BUILD_DIR)/$(3) FORCE | $(KEYS)
-	@$(STAMP) $$@ flow/$(2) $(COMMON) $(BUILD_DIR)/$(3) $(4)
+	+@$(STAMP) $$@ flow/$(2) $(COMMON) $(BUILD_DIR)/$(3) $(4)
 
 $(BUILD_DIR)/$(1).odb: $(KEYS)/$(1).key | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/$(2) 2>&1 | tee $(LOGS)/$(1).log
@@ -81,7 +82,7 @@ floorplan: $(BUILD_DIR)/3_pdn.odb
 
 # placed timing and size
 $(KEYS)/place_reports.key: $(BUILD_DIR)/5_detail_place.odb FORCE | $(KEYS)
-	@$(STAMP) $@ flow/report_timing.tcl scripts/count_cells.tcl $(COMMON) $(SDC) $(BUILD_DIR)/5_detail_place.odb
+	+@$(STAMP) $@ flow/report_timing.tcl scripts/count_cells.tcl $(COMMON) $(SDC) $(BUILD_DIR)/5_detail_place.odb
 
 $(REPORTS)/5_detail_place_cells.txt: $(KEYS)/place_reports.key
 	for mode in func shift; do \
@@ -97,7 +98,7 @@ timing: place
 # timing after each later stage, both modes at the slow and fast corners
 define stage_reports
 $(KEYS)/$(1)_reports.key: $(BUILD_DIR)/$(1).odb FORCE | $(KEYS)
-	@$$(STAMP) $$@ flow/report_timing.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(1).odb
+	+@$$(STAMP) $$@ flow/report_timing.tcl $(COMMON) $(SDC) $(BUILD_DIR)/$(1).odb
 
 $(REPORTS)/$(1)_timing.txt: $(KEYS)/$(1)_reports.key | $(LOGS) $(REPORTS)
 	for mode in func shift; do \
@@ -139,7 +140,7 @@ ROUTE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(KEYS)/final.key: $(BUILD_DIR)/9_eco.odb FORCE | $(KEYS)
-	@$(STAMP) $@ flow/final.tcl $(COMMON) $(BUILD_DIR)/9_eco.odb
+	+@$(STAMP) $@ flow/final.tcl $(COMMON) $(BUILD_DIR)/9_eco.odb
 
 $(BUILD_DIR)/final.odb: $(KEYS)/final.key | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/final.log
@@ -215,7 +216,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 .PHONY: views check-models check-pins
 
 $(CHECK_BUILD)/keys/views.key: $(CHECK_BUILD)/$(VIEWS_DB) $(VIEWS_GDS) FORCE
-	@$(STAMP) $@ flow/views.tcl flow/views_sdc.tcl flow/views_lib.tcl constraints/icc_views.sdc $(COMMON) $(SDC) \
+	+@$(STAMP) $@ flow/views.tcl flow/views_sdc.tcl flow/views_lib.tcl constraints/icc_views.sdc $(COMMON) $(SDC) \
 	  $(CHECK_BUILD)/$(VIEWS_DB) $(VIEWS_GDS) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
 
 $(VIEWS_DIR)/icc_ff.lib: $(CHECK_BUILD)/keys/views.key
@@ -312,7 +313,7 @@ RELEASED := $(BUILD_DIR)/final.odb
 
 # patched copy of the sources, with a design description that names it
 $(ECO)/source.key: FORCE
-	@$(STAMP) $@ $(ECO_PATCHES) eco/design.py design.json $(sort $(wildcard rtl/*.sv)) tb/icc_tb.sv \
+	+@$(STAMP) $@ $(ECO_PATCHES) eco/design.py design.json $(sort $(wildcard rtl/*.sv)) tb/icc_tb.sv \
 	  model/icc_model.py model/test_icc_model.py
 
 $(ECO)/design.json: $(ECO)/source.key
@@ -338,7 +339,7 @@ $(ECO_FLOW)/1_synth.v: eco-synth
 
 # changed registers and their cones
 $(ECO_KEYS)/cones.key: $(ECO_FLOW)/1_synth.v FORCE
-	@$(STAMP) $@ eco/cone_diff.py $(BUILD_DIR)/1_synth.v $(ECO_FLOW)/1_synth.v
+	+@$(STAMP) $@ eco/cone_diff.py $(BUILD_DIR)/1_synth.v $(ECO_FLOW)/1_synth.v
 
 $(ECO_FLOW)/cones.json: $(ECO_KEYS)/cones.key
 	mkdir -p $(ECO_FLOW)/reports
@@ -350,7 +351,7 @@ ECO_LIBERTY = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT, \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 
 $(ECO_KEYS)/1_netlist.key: $(ECO_FLOW)/cones.json $(RELEASED) FORCE
-	@$(STAMP) $@ eco/netlist.tcl eco/lists.tcl $(COMMON) $(ECO_FLOW)/cones.json $(RELEASED) $(BUILD_DIR)/scan_chains.txt $(SDC)
+	+@$(STAMP) $@ eco/netlist.tcl eco/lists.tcl $(COMMON) $(ECO_FLOW)/cones.json $(RELEASED) $(BUILD_DIR)/scan_chains.txt $(SDC)
 
 $(ECO_FLOW)/1_netlist.odb: $(ECO_KEYS)/1_netlist.key
 	mkdir -p $(ECO_LOGS) $(ECO_FLOW)/reports
@@ -363,7 +364,7 @@ $(ECO_FLOW)/released_drc.rpt: $(RELEASED) eco/check_drc.tcl eco/check_drc.sh eco
 	NUM_CORES=$(NUM_CORES) eco/check_drc.sh $(RELEASED) $@
 
 $(ECO_KEYS)/2_route.key: $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt FORCE
-	@$(STAMP) $@ $(ECO_ROUTE) $(COMMON) $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt
+	+@$(STAMP) $@ $(ECO_ROUTE) $(COMMON) $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt
 
 $(ECO_FLOW)/2_route.odb: $(ECO_KEYS)/2_route.key
 	BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/route.sh 2 1_netlist.odb 1_touched.txt 1_added.txt 2>&1 \
@@ -385,7 +386,7 @@ $(ECO_FLOW)/2_route.spef: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/reports/2_route_ch
 
 # timing repair of the new cells on extracted parasitics, and routing of the nets that it changed
 $(ECO_KEYS)/3_repair.key: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef FORCE
-	@$(STAMP) $@ eco/repair.tcl $(ECO_ROUTE) $(COMMON) $(SDC) $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef
+	+@$(STAMP) $@ eco/repair.tcl $(ECO_ROUTE) $(COMMON) $(SDC) $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef
 
 $(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
 	$(ECO_OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO_LOGS)/3_repair.log
@@ -402,13 +403,13 @@ $(ECO_FLOW)/3_route.spef: $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/reports/3_route_ch
 	EXTRACT_DB=3_route.odb $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/3_extract.log
 
 $(ECO_KEYS)/4_swap.key: $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/3_route.spef FORCE
-	@$(STAMP) $@ eco/swap.tcl eco/lists.tcl $(COMMON) $(SDC) $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/3_route.spef
+	+@$(STAMP) $@ eco/swap.tcl eco/lists.tcl $(COMMON) $(SDC) $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/3_route.spef
 
 $(ECO_FLOW)/4_swap.odb: $(ECO_KEYS)/4_swap.key
 	$(ECO_OPENROAD) eco/swap.tcl 2>&1 | tee $(ECO_LOGS)/4_swap.log
 
 $(ECO_KEYS)/final.key: $(ECO_FLOW)/4_swap.odb FORCE
-	@$(STAMP) $@ eco/final.tcl $(COMMON) $(ECO_FLOW)/4_swap.odb
+	+@$(STAMP) $@ eco/final.tcl $(COMMON) $(ECO_FLOW)/4_swap.odb
 
 $(ECO_FLOW)/final.odb: $(ECO_KEYS)/final.key
 	$(ECO_OPENROAD) eco/final.tcl 2>&1 | tee $(ECO_LOGS)/final.log

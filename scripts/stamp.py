@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import hashlib
+import os
 import sys
 from pathlib import Path
 
@@ -14,6 +15,8 @@ def digest(inputs):
         else:
             path = Path(item)
             if not path.is_file():
+                if dry_run():
+                    return None, [f"missing {item}"]
                 sys.exit(f"stamp: missing input {item}")
             file_hash = hashlib.sha256()
             with path.open("rb") as stream:
@@ -25,6 +28,13 @@ def digest(inputs):
     return total.hexdigest(), lines
 
 
+# Under make -n an input that an earlier stage would build may be missing; the key is then left as it is, and make
+# lists the stage.
+def dry_run():
+    words = os.environ.get("MAKEFLAGS", "").split()
+    return bool(words) and not words[0].startswith("-") and "n" in words[0]
+
+
 # The key file is rewritten only when the digest changes, so make sees a new date on it only then and a fresh
 # checkout redoes only the stages whose inputs changed. An argument NAME=VALUE is a setting, any other a file.
 def main():
@@ -32,6 +42,9 @@ def main():
         sys.exit("usage: stamp.py KEY_FILE INPUT...")
     key = Path(sys.argv[1])
     value, lines = digest(sys.argv[2:])
+    if value is None:
+        print(f"stamp: {key.name} would change ({lines[0]})")
+        return
     text = value + "\n" + "\n".join(lines) + "\n"
     if key.is_file() and key.read_text() == text:
         return

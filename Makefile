@@ -288,10 +288,18 @@ checks:
 
 # the whole sign-off: every check of the command in both modes, then the own checks
 SIGNOFF_OUT := build/signoff/icc
+
+# A recipe line that calls make runs under make -n as well, so the sign-off in such a line only prints itself then.
+DRY_RUN := $(if $(filter-out -%,$(firstword $(MAKEFLAGS))),$(findstring n,$(firstword $(MAKEFLAGS))))
+# configuration, output folder, log
+define signoff_run
+$(if $(DRY_RUN),echo "dry run: signoff run $(1) --out $(2)",signoff run $(1) --out $(2) -j $(NUM_CORES) \
+  $(if $(RECORD),--record) 2>&1 | tee $(3))
+endef
+
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/routed.png $(REPORTS)/9_eco_timing.txt
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(if $(RECORD),--record) 2>&1 \
-	  | tee $(LOGS)/signoff.log || status=1; \
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(LOGS)/signoff.log) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
@@ -450,8 +458,7 @@ eco-views: eco
 
 eco-signoff: eco
 	status=0; \
-	signoff run $(ECO_CONFIG) --out $(ECO)/signoff/icc-clamp -j $(NUM_CORES) $(if $(RECORD),--record) 2>&1 \
-	  | tee $(ECO_LOGS)/signoff.log || status=1; \
+	$(call signoff_run,$(ECO_CONFIG),$(ECO)/signoff/icc-clamp,$(ECO_LOGS)/signoff.log) || status=1; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
 	exit $$status
 endif

@@ -379,14 +379,16 @@ $(ECO_FLOW)/2_route.odb: $(ECO_KEYS)/2_route.key
 	  | tee $(ECO_LOGS)/2_route.log
 
 # The router's checker on the four strips after each routing stage, against the released database's markers. The
-# router does not check one fixed shape against another, so a cell under a fixed wire shows only here, and stops the
-# flow before extraction.
+# router does not check one fixed shape against another, so a cell under or beside a fixed wire shows only here, and
+# stops the flow before extraction. After the first stage, a marker between a cell and a net that is no clock net is
+# left to the second: the repair lists that net to be routed again (reports/2_route_mend.txt).
 ECO_CHECK_DRC := eco/check_drc.sh eco/check_drc.tcl eco/lists.tcl eco/new_violations.py eco/unseen_violations.py
 
 $(ECO_FLOW)/reports/%_route_check.txt: $(ECO_FLOW)/%_route.odb $(ECO_FLOW)/released_drc.rpt $(ECO_CHECK_DRC)
 	NUM_CORES=$(NUM_CORES) eco/check_drc.sh $< $(ECO_FLOW)/reports/$*_route_drc_all.rpt
 	$(PYTHON) eco/unseen_violations.py $(ECO_FLOW)/released_drc.rpt $(ECO_FLOW)/reports/$*_route_drc_all.rpt \
-	  $(ECO_FLOW)/reports/$*_route_drc_all.rpt.clock_nets $@.partial
+	  $(ECO_FLOW)/reports/$*_route_drc_all.rpt.clock_nets $@.partial \
+	  $(if $(filter 2,$*),$(ECO_FLOW)/reports/2_route_mend.txt)
 	mv $@.partial $@
 
 $(ECO_FLOW)/2_route.spef: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/reports/2_route_check.txt flow/extract.tcl
@@ -394,7 +396,8 @@ $(ECO_FLOW)/2_route.spef: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/reports/2_route_ch
 
 # timing repair of the new cells on extracted parasitics, and routing of the nets that it changed
 $(ECO_KEYS)/3_repair.key: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef FORCE
-	+@$(STAMP) $@ eco/repair.tcl $(ECO_ROUTE) $(COMMON) $(SDC) $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef
+	+@$(STAMP) $@ eco/repair.tcl $(ECO_ROUTE) $(COMMON) $(SDC) $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef \
+	  $(ECO_FLOW)/reports/2_route_mend.txt
 
 $(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
 	$(ECO_OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO_LOGS)/3_repair.log

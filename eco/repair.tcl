@@ -123,6 +123,15 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < $eco_hold_mar
   }
   puts "eco: the repair changed [llength $reroute] nets"
 }
+# Nets at a marker between a cell and a fixed wire after the first routing stage are routed again, against the cell.
+set mend [read_list $build_dir/reports/2_route_mend.txt]
+foreach name $mend {
+  if {[$block findNet $name] eq "NULL"} {
+    error "eco: no net $name to route again"
+  }
+}
+set reroute [lsort -unique [concat $reroute $mend]]
+puts "eco: [llength $mend] nets at markers of the first routing stage are routed again"
 write_list $build_dir/3_added.txt $added
 write_list $build_dir/3_reroute.txt $reroute
 write_list $build_dir/3_repaired.txt $repaired

@@ -262,8 +262,10 @@ check-fourstate:
 check-vt: $(FINAL_DB)
 	BUILD_DIR=$(CHECK_BUILD) VT_DB=$(FINAL_DB) $(OPENROAD) scripts/check_vt.tcl 2>&1 | tee $(CHECK_LOGS)/check_vt.log
 
+FLOORPLAN_REPORT ?= $(CHECK_BUILD)/reports/floorplan.txt
 check-layout: $(FINAL_DB)
-	BUILD_DIR=$(CHECK_BUILD) CHECK_DB=final.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	BUILD_DIR=$(CHECK_BUILD) CHECK_DB=final.odb FLOORPLAN_REPORT=$(FLOORPLAN_REPORT) $(OPENROAD) \
+	  scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(CHECK_LOGS)/check_layout.log
 
 # the abutted link in both modes, each corner in a session of its own
@@ -451,7 +453,8 @@ eco: $(ECO_FLOW)/final.gds $(ECO_FLOW)/routed.png $(ECO_FLOW)/reports/final_timi
 eco-frozen: $(ECO_FLOW)/1_netlist.odb
 	$(PYTHON) eco/frozen.py $(ECO_FLOW)/reports/netlist.txt $(RELEASED) > signoff/icc_clamp.frozen.toml
 
-ECO_CHECKS := CHECK_BUILD=$(ECO_FLOW) CHECKS_DIR=$(ECO)/checks FOURSTATE_RTL=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO)/views
+ECO_CHECKS := CHECK_BUILD=$(ECO_FLOW) CHECKS_DIR=$(ECO)/checks FOURSTATE_RTL=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO)/views \
+  FLOORPLAN_REPORT=$(REPORTS)/floorplan.txt
 
 eco-checks: eco
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)

@@ -53,7 +53,11 @@ set problems {}
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 expect {abs($die_width - 243.0) < 0.001 && abs($die_height - 97.2) < 0.001} "die is $die_width x $die_height um, not 243.0 x 97.2"
+# The floorplan stage's report; an ECO database, which keeps the released floorplan, names the released one.
 set report_file $build_dir/reports/floorplan.txt
+if {[info exists ::env(FLOORPLAN_REPORT)]} {
+  set report_file $::env(FLOORPLAN_REPORT)
+}
 set start ""
 if {[file exists $report_file]} {
   regexp {utilization at start\s+([0-9.]+)%} [exec cat $report_file] -> start

@@ -192,3 +192,39 @@ The stitching of the 89 new registers into the scan chains was reviewed before i
      - low
      - The integration notes give 1.1's length and polarity for each chain, taken from the ECO stage's chain listing.
      - ``make check-scan`` on the ECO database, which traces the chains of its netlist against that listing and flushes one copy and two stacked copies.
+
+Release 1.1: closure after run R7
+---------------------------------
+
+Run R7's ECO database failed sign-off on one setup endpoint and on shorts under fixed clock wires, and its hold margin at FF was 0.3 ps. Each failure was traced on R7's and 1.0's databases before the scripts changed (runs/release-1-1-eco.rst, R7 and R8). The rows below change the ECO plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Setup -1.7 ps at SS in ``func`` from ``s_axis_tuser`` into ``u_config.swap_armed``. The AND3 in front of the register drove 13.4 fF in 1.0 already (14.2 fF in R7, 3.4 ps more). The loss came earlier on the path: the ECO netlist stage walks from an input port through its hold and port buffers to the net that new logic reads, but it counted the driver's pin as a load and stopped after the first buffer, so a new cell (``eco__129191_``) hung on the output of 1.0's hold cell ``hold9406`` (HB4xp67). That cell then drove 6.6 fF at 104 ps of slew, and its delay rose from 77 to 123 ps.
+     - high
+     - The walk counts loads only and reaches the port buffer's output, so the new cell reads ``net49`` behind ``input49`` (BUFx2). The flavor-swap stage (eco/swap.tcl) stays for any setup miss that remains after the repair.
+     - The ECO stage's connections of ``net9403`` and ``net49`` on R5's database, and sign-off's ``slack`` at SS on R8's ECO database.
+   * - E2
+     - The repair's legalizer moved flavor-swapped new registers into sites under fixed clock wires after routing. The router checks each wire that it routes, but never one fixed shape against another, so its stages reported clean and only sign-off found six shorts and four spacing markers. The netlist stage also put 214 of its 1,609 new cells under a clock net's M1, V1 or M2 shape, and the routing rounds had to work round them.
+     - high
+     - One legalization procedure serves the netlist, repair and routing stages, each with its rule of which cells may move. While it runs, every clock net's M1, V1 and M2 shape is a placement blockage, and afterwards each movable cell is checked against them. Clock nets stay fixed; a cell with no site left stops the stage. Each routing stage ends with the router's checker on the four strips against the released database's markers, and a new short or a marker at a cell stops the flow before extraction.
+     - The check stopped on R7's 3_route.odb (six shorts, three markers at ``u_reencode.swap[3]``). On R5's database the netlist stage put none of its 1,609 cells under a clock shape, and on R7's routed database the repair put none of its 64 moving cells there. R8's stage checks, and sign-off's ``routing`` and ``lvs`` on R8's ECO database.
+   * - E3
+     - Hold +0.3 ps at FF in ``func`` into ``u_qualify.rsp_data[13]``. The path is released (``g_vector[3].offset[13]`` through ``_085219_`` and ``_085220_``) and had +8.1 ps in 1.0. The ECO moved its clocks: the root wire from ``clock_port_buffer`` lost 4.4 fF of extracted capacitance where released neighbours were routed anew, so the gated launch branch arrives 5.2 ps earlier, and a new register on the capture leaf ``clkbuf_leaf_13_pix_clk_regs`` makes its clock 1.8 ps later and the hold time 0.7 ps longer.
+     - low
+     - Not changed. The repair takes new paths to 5 ps at FF (row S1) and gives a released endpoint a delay cell only when it fails, because each such cell changes a released net and its wires; 1.0 itself was released at +3.6 ps at FF.
+     - Sign-off's ``slack`` at FF on R8's ECO database, and the ECO timing report.
+   * - E4
+     - The own checks of the ECO database never ran in R7: their sub-make passed the patched RTL as ``RTL_DIR``, which changed 1.0's synthesis key and began to rebuild 1.0.
+     - medium
+     - The four-state check takes its RTL as ``FOURSTATE_RTL``; ``RTL_DIR`` is never changed by a sub-make. ``make -n`` is run on the release checkout before the ECO's checks, and must list no 1.0 stage.
+     - R8: every own check on both databases, after a ``make -n`` that listed no 1.0 stage.
+

@@ -367,9 +367,9 @@ The 1.0 RTL, bench, model, constraints and flow stay as they are, and ``make sig
 
 * The patched RTL is synthesized with the settings of 1.0 but one. The 1.0 mapping script of ABC built each of the clamp's comparisons as a ripple of ten MAJ cells, about 280 ps at SS, because it judges a stage against the whole period without clock insertion or wires, and the placed path then missed by 145 ps. The ECO netlist is mapped with ABC's delay script (the flow's ``ABC_AREA`` setting, whose script maps for delay) at a target of 420 ps, which leaves 21 MAJ cells in the changed cones and brought the placed miss to 56 ps before repair. Only the changed cones are taken from this netlist, so the setting reaches nothing else of the layout.
 * Registers keep their names, so each register of the new netlist can be compared with its namesake in the 1.0 netlist. Yosys maps the whole flat design again after any change, so the structure of almost every cone differs, although its function does not (4,910 of 7,773 registers in this change). A register is therefore changed when its input cone reads a new register, or when its cone, back to registers, ports and SRAM outputs, gives another value than the 1.0 cone on any of 5,120 input vectors, drawn with a one at chances from 1/32 to 31/32 so that wide conditions are met. Every new register is changed too. Sign-off's equivalence check then proves the result against the new netlist, register by register.
-* On the released database, the changed registers' data inputs are cut, and every cell left with no load is removed. The changed registers' cones of the new netlist are then copied in, connected at their edges to the released nets of the same registers, ports and SRAM pins. So only the logic behind changed registers is replaced, and all else, including what such a cone shares with unchanged registers, stays in place.
-* New cells are put at the mean of the cells they connect to and legalized into free sites with every released cell fixed. Each new register joins the nearest ungated leaf of ``pix_clk`` that has taken fewer than eight.
-* Only nets whose connections changed lose their wires, and with them the released nets whose M1, V1 or M2 shapes cross a new cell, which would block its pins. Every other routed net, clock nets and nets with a non-default rule included, is marked ``FIXED`` in the database itself. The detailed router then treats the design as incremental: it routes only the nets without wires, on global-routing guides given to those nets alone, never rips up a fixed net, and checks every rule, corner and end-of-line spacing among them, against the fixed wires. The fixed nets are compared with their state before routing and marked ``ROUTED`` again. The router's checker flags about 700 markers on the released layout that sign-off accepts, so only markers that the released layout lacks count. Where one remains, the non-clock nets beside it, fixed ones included, lose their wires and are routed again in a further round.
+* On the released database, the changed registers' data inputs are cut, and every cell left with no load is removed. The changed registers' cones of the new netlist are then copied in, connected at their edges to the released nets of the same registers, ports and SRAM pins. An input port's edge is the net behind its whole chain of hold and port buffers, where 1.0's own logic reads it, so that no new load hangs on a weak hold cell. So only the logic behind changed registers is replaced, and all else, including what such a cone shares with unchanged registers, stays in place.
+* New cells are put at the mean of the cells they connect to and legalized into free sites with every released cell fixed. Every legalization of the ECO, here and in the later stages, keeps the moving cells out from under the clock nets' M1, V1 and M2 shapes, which stay fixed throughout: those shapes are placement blockages while it runs, and each moving cell is checked against them afterwards. Each new register joins the nearest ungated leaf of ``pix_clk`` that has taken fewer than eight.
+* Only nets whose connections changed lose their wires, and with them the released nets whose M1, V1 or M2 shapes cross a new cell, which would block its pins. Every other routed net, clock nets and nets with a non-default rule included, is marked ``FIXED`` in the database itself. The detailed router then treats the design as incremental: it routes only the nets without wires, on global-routing guides given to those nets alone, never rips up a fixed net, and checks every rule, corner and end-of-line spacing among them, against the fixed wires. The fixed nets are compared with their state before routing and marked ``ROUTED`` again. The router's checker flags about 700 markers on the released layout that sign-off accepts, so only markers that the released layout lacks count. Where one remains, the non-clock nets beside it, fixed ones included, lose their wires and are routed again in a further round, and a new cell whose pin sits at a violation against a clock wire is legalized again with its own site kept out. The router never checks one fixed shape against another, so each routing stage ends with its checker on the whole database, in four strips, and a new short or a new marker at a cell stops the flow before extraction.
 * Timing is then repaired on extracted parasitics. Only the new cells and the changed nets may change. Where the new sinks on a leaf make a released path miss hold, a delay cell goes in front of that endpoint. The repair may move only the cells that it adds or widens, so that no cell comes to sit under a fixed wire after routing. The nets that the repair changed are routed again the same way, the last setup misses at SS are closed by giving cells on the failing paths their SLVT twin, which has the same footprint and pins, and fill, the GDS and the picture follow. Released fill stays wherever no new cell took its sites.
 * Why so: a new implementation would move every cell and wire and repeat 1.0's sign-off from nothing, and the die would have to take a new layout of every copy. The ECO keeps the ports, pins, pin order, outline and, except for the removed cells, the placement of 1.0, and its own sign-off proves that.
 

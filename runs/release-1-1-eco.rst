@@ -288,3 +288,133 @@ then stamps 1.0's synthesis with rtl/ alone.
 
 Not run for 1.1 in R7: the own checks of the ECO database, the 1.1 views, and the DRC deck ran on its GDS with the default seed only (50 of 250 windows).
 The new repair lock and the swap stage have not been run through routing and sign-off.
+
+Before run R8: R7's failures traced
+-----------------------------------
+
+Each of R7's failures was traced on R7's ECO database against 1.0's (both on their final SPEF, one corner a
+session), and the changed stages were first run on R7's and R5's databases before the release run.
+
+- Setup: the AND3 ``_120274_`` ahead of ``u_config.swap_armed`` drove 13.4 fF at 175 ps of slew in 1.0 already,
+  and 14.2 fF in R7 (+3.4 ps). The path's loss lay at its start: the new cell ``eco__129191_`` read
+  ``s_axis_tuser`` at ``net9403``, the output of 1.0's hold cell ``hold9406`` (HB4xp67), whose delay then rose
+  from 76.6 to 123.1 ps at 6.6 fF and 104 ps of slew, and whose slew slowed ``input49`` too. The netlist stage's walk
+  from a port through its buffers counted the driver's pin as a load and stopped after the first buffer. It now counts
+  loads only; on R5's database the new cell reads ``net49`` behind ``input49`` (BUFx2), and ``net9403`` is as in 1.0.
+- Shorts: the new legalization keeps out of the clock nets' M1, V1 and M2 shapes (38,070 boxes on R5's database).
+  The netlist stage then put none of its 1,609 cells under one (R7's netlist stage: 214, and 261 after R7's repair),
+  for 3,559 um of total displacement against R7's 3,269 and at most 12.9 um for one cell. On R7's routed database the
+  repair (30 hold buffers, 2 delay cells, the same 140 changed nets as in R7) legalized 64 cells, moved 57, and put
+  none under a clock shape. A call with two cells and their own sites kept out moved both, and the check after it
+  named a cell placed inside a kept-out box.
+- The stage check: eco/check_drc.sh and eco/unseen_violations.py on R7's 3_route.odb found 126 markers that the
+  released database lacks and stopped on 9 of them, the six shorts and three markers at ``u_reencode.swap[3]`` that
+  sign-off had found (reports/r7-stage-check.txt). It does not stop on the other 117, which are of the kinds that the
+  checker reports 707 times on the released layout, nor on the corner spacing of net8287 that sign-off also flagged;
+  a first version that also stopped on every marker touching a clock net was dropped, since it stopped on five
+  markers that sign-off had passed. Four strips took 4 minutes with 6 threads.
+- Hold: the +0.3 ps at FF is the released path ``u_qualify.g_vector[3].offset[13]`` to ``u_qualify.rsp_data[13]``
+  (+8.1 ps in 1.0). Its data delay is unchanged; the launch clock comes 5.2 ps earlier, because the root wire from
+  ``clock_port_buffer`` extracts 4.4 fF less where released neighbours were routed anew, and the capture clock 1.8 ps
+  later with 0.7 ps more hold time, because ``clkbuf_leaf_13_pix_clk_regs`` gained a new register. The repair leaves
+  it (doc/design_review.rst, E3).
+
+Run R8
+------
+
+R8 is the release run of this round, with build/ in an empty folder under /var/cache and an empty home folder. It
+crossed commits, each time between stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Command
+     - What ran
+   * - 90eae2c
+     - ``make build/flow/final.gds build/flow/routed.png build/flow/reports/9_eco_timing.txt``, 8 threads
+     - 1.0 from synthesis to GDS in 1 hour 25 minutes: setup +9.0 ps at SS, hold +3.6 ps at FF, as R5
+   * - fbede93
+     - ``make -n signoff RECORD=1``
+     - meant as the dry run. The ``signoff`` recipe also calls make, so make ran that whole line: 1.0's sign-off ran
+       (SIGNOFF PASS, 28 checks, ``--record`` rewrote the same figures) and the ECO's sign-off failed at once on
+       missing files. f101acf makes such a line print its ``signoff run`` under ``make -n``
+   * - f101acf
+     - ``make -n signoff RECORD=1``, then ``make signoff RECORD=1``, 12 threads
+     - the dry run listed no 1.0 stage. 1.0's sign-off: SIGNOFF PASS, 28 checks, figures as R5. Every own check of
+       1.0 passed (GDS, scan flush of one copy and of two stacked copies, four-state simulation, clock tree 335.6 and
+       63.2 ps, Vt mix 9.2%, layout, abutted link, models, pins). The ECO then ran to its first routing stage, whose
+       new check stopped the flow (below)
+   * - 7e2fb6b
+     - ``make eco-signoff RECORD=1``, 12 threads, after a ``make -n`` that listed no 1.0 stage and the first routing
+       stage as up to date
+     - the ECO from that check on, its sign-off (failed only on the three pending rows with nothing left under them)
+       and its own checks (all passed but the layout check, below)
+   * - c4b7776
+     - ``signoff run signoff/icc_clamp.toml --record``, 12 threads
+     - sign-off of the same ECO database with signoff/pending empty
+   * - acf9b4f
+     - ``make check-layout`` with the ECO's check settings
+     - the layout check of the ECO database again
+
+The ECO synthesized the patched RTL and compared the cones as in R7 (74 changed and 89 new registers). The netlist
+stage removed 440 cells, added 1,609, all legalized clear of the clock nets' 38,070 M1, V1 and M2 boxes, and stitched
+the 89 new registers into chains 2, 3 and 4 (1,052, 1,092 and 1,098 flip-flops; the other pixel chains 1,051, the
+ring chain 220). The new cell ``eco__129191_`` reads ``s_axis_tuser`` behind ``input49``.
+
+The first routing stage released 1,988 nets, 1,177 of them over new cells, fixed 69,444 and routed 3,597 in one round
+of 27 minutes (router violations 7,745, 420, 232, 18, 4, 4, 0; peak 30.2 GB), and every fixed net came back
+unchanged. The new stage check then found 141 markers that the released database lacks and stopped on three
+end-of-line keep-outs on M2 between the fixed net ``_033917_`` and the new register
+``u_reencode.staged_high[10]``, at (137.63, 40.88) um, where R7's sign-off had found the same marker against
+``u_reencode.swap[3]``. The wire ends beside the cell, not over it, so the routing stage had not released it, and the
+router had not reported it. Such a marker, between a cell and a net that is no clock net, is now handed to the second
+routing stage (7e2fb6b): the check lists the net, and the repair routes it again. A short, or a marker with only
+clock nets, still stops the flow, and after the second stage every stopping marker does.
+
+The repair, on extracted parasitics with both corners loaded, found setup at -66.1 ps and hold at -51.7 ps. It
+resized 16 cells (14 flavor swaps, 2 up), put delay cells ahead of three released endpoints (``u_log.valid[3]``'s
+``SI``, ``u_qualify.rsp_data[20]`` and an SRAM address pin), inserted 44 hold buffers, legalized 68 cells of which 63
+moved, none under a clock shape, and changed 152 nets, with ``_033917_`` 153. The second routing stage released 148
+more nets over the 80 changed cells and routed 301 in one round of 25 minutes (1,295, 47, 15, 6, 6, 1, 0), every fixed
+net back unchanged. Its check found 150 markers that the released database lacks, none a short or at a cell. The
+swap stage found no setup miss (+4.6 ps) and swapped nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - 1.0 (R8, as R5)
+     - 1.1 (R8's ECO)
+   * - ``func`` SS, setup / hold (ps)
+     - +9.0 / +21.6
+     - +4.6 / +22.6
+   * - ``func`` FF, setup / hold (ps)
+     - +263.1 / +3.6
+     - +243.8 / +0.1 (sign-off: +0.06)
+   * - ``shift`` SS, setup / hold (ps)
+     - +321.4 / +33.6
+     - +194.7 / +26.4
+   * - ``shift`` FF, hold (ps)
+     - +6.3
+     - +6.3 (sign-off's shift figure at FF: +0.06)
+   * - ``pix_clk`` tree at SS, insertion / skew (ps)
+     - 335.6 / 63.2
+     - 337.1 / 70.6
+
+Sign-off at 7e2fb6b passed every check but ``slack``, ``routing``, ``lvs`` and ``record``, each failing only
+because its pending row had nothing left under it; the routing check found no rule violation and no open, LVS no
+short. Its figures: 1,675 cells added, 440 removed, 0 released cells resized or moved, 4,114 nets rerouted (goals 11
+of 11), setup +4.55 ps, hold +0.06 ps at FF (``u_linearize.u_port.g_sram[1].u_sram.u_macro/addr_in[6]``), drop 0.88%,
+23.6 mW. The own checks of the ECO database passed: GDS, scan flush of one copy and two stacked copies, four-state
+simulation of the patched RTL, clock tree, Vt mix (SLVT 9.4%), abutted link in both modes at SS and FF, and the views
+with their model and pin checks (latency file 46; the views' header names c4b7776, the checkout's commit when they
+were written, and runs/signoff.csv as changed by ``--record``). The layout check failed once, for want of a floorplan
+report in the ECO's build folder, since the ECO has no floorplan stage; it now reads 1.0's, and passed at acf9b4f.
+
+Sign-off of the same database at c4b7776, with signoff/pending empty: SIGNOFF PASS at ``icc-clamp``, 30 checks
+passed, antenna, rebuilt, levels and record not applicable, and ``--record`` wrote the 18 figures now in signoff.csv
+(reports/r8-clamp-signoff.txt).
+
+Not done in R8: a clean run of one commit from end to end, and the DRC deck on more than the default seed's 50 of
+the 250 windows except as listed below.

@@ -15,3 +15,21 @@ icc,setup_slack_ns,0.008954
 icc,synth_cells,67491
 icc,timed_endpoints,31382
 icc,wire_length_um,329996
+icc-clamp,bench_latency_clocks,46
+icc-clamp,bench_throughput_ppc,1
+icc-clamp,cell_area_um2,10036.6
+icc-clamp,core_area_um2,22168.6
+icc-clamp,die_area_um2,23619.6
+icc-clamp,excepted_endpoints,600
+icc-clamp,exceptions,11
+icc-clamp,hold_slack_ns,6.3e-05
+icc-clamp,latency_clocks,46
+icc-clamp,latency_spread_clocks,0
+icc-clamp,max_delays_ns,0.84175
+icc-clamp,period_ns,0.84175
+icc-clamp,power_mw,23.5973
+icc-clamp,setup_slack_ns,0.004554
+icc-clamp,synth_cells,72038
+icc-clamp,throughput_ppc,1
+icc-clamp,timed_endpoints,31738
+icc-clamp,wire_length_um,345290

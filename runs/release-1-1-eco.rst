@@ -416,5 +416,44 @@ Sign-off of the same database at c4b7776, with signoff/pending empty: SIGNOFF PA
 passed, antenna, rebuilt, levels and record not applicable, and ``--record`` wrote the 18 figures now in signoff.csv
 (reports/r8-clamp-signoff.txt).
 
-Not done in R8: a clean run of one commit from end to end, and the DRC deck on more than the default seed's 50 of
-the 250 windows except as listed below.
+DRC seeds on R8's ECO GDS, each ``signoff run signoff/icc_clamp.toml --only drc --seed N`` in its own --out folder
+at c4b7776 (seeds 2 to 7 with 7 threads, about 5 minutes each, two at a time; 8 and 9 with 3 threads), windows counted
+by ``scripts/drc_windows.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Windows not seen before
+   * - default (the sign-off run)
+     - pass
+     - 50
+   * - 2
+     - pass
+     - 41
+   * - 3
+     - pass
+     - 29
+   * - 4
+     - pass
+     - 19
+   * - 5
+     - pass
+     - 27
+   * - 6
+     - pass
+     - 20
+   * - 7
+     - pass
+     - 14
+   * - 8
+     - pass
+     - 6
+   * - 9
+     - pass
+     - 5
+
+Together they checked 211 of the 250 windows, with no marker; 39 windows were drawn by no seed.
+
+Not done in R8: a clean run of one commit from end to end.

@@ -239,8 +239,8 @@ and checks as above. For the die the following changes and stays.
    * - Latency and throughput
      - 46 clocks and one pixel per clock, as before
    * - Margins inside the macro
-     - setup +4.6 ps at SS and hold +0.06 ps at FF (1.0: +9.0 and +3.6 ps), run R8. The thinnest hold paths are
-       released ones whose clocks the ECO moved, an SRAM address pin among them. A flat timing of the die on the
+     - setup +4.6 ps at SS and hold +0.06 ps at FF (1.0: +9.0 and +3.6 ps), run R8. The thinnest hold paths end at
+       released endpoints, an SRAM address pin among them. A flat timing of the die on the
        macro's netlist and parasitics can read hold inside it a few ps worse than the macro alone; the timing models
        carry the port arcs only
    * - Register map

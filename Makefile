@@ -16,8 +16,10 @@ LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 
 OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
-# Stamps run under make -n too, so that a dry run lists only the stages whose inputs changed.
-STAMP := $(PYTHON) scripts/stamp.py
+# n under make -n. A recipe line that calls make runs under make -n as well, so the sign-off in such a line only
+# prints itself then; stamps run under make -n too, so that a dry run lists only the stages whose inputs changed.
+DRY_RUN := $(if $(filter-out -%,$(firstword $(MAKEFLAGS))),$(findstring n,$(firstword $(MAKEFLAGS))))
+STAMP := STAMP_DRY_RUN=$(DRY_RUN) $(PYTHON) scripts/stamp.py
 DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.tcl)
 SDC := constraints/icc_func.sdc constraints/icc_shift.sdc constraints/icc_common.sdc
 COMMON := flow/open.tcl flow/settings.tcl
@@ -291,8 +293,6 @@ checks:
 # the whole sign-off: every check of the command in both modes, then the own checks
 SIGNOFF_OUT := build/signoff/icc
 
-# A recipe line that calls make runs under make -n as well, so the sign-off in such a line only prints itself then.
-DRY_RUN := $(if $(filter-out -%,$(firstword $(MAKEFLAGS))),$(findstring n,$(firstword $(MAKEFLAGS))))
 # configuration, output folder, log
 define signoff_run
 $(if $(DRY_RUN),echo "dry run: signoff run $(1) --out $(2)",signoff run $(1) --out $(2) -j $(NUM_CORES) \

@@ -51,13 +51,14 @@ def main():
         elif reason:
             stopping += 1
             state = "STOP"
-        lines.append(f"{state}\t{kind}\t{' '.join(sources)}\t{box}\t{reason or ('on a clock net' if clock else '')}\n")
+        note = reason or ("on a clock net" if clock else "")
+        lines.append(f"{state}\t{kind}\t{' '.join(sources)}\t{box}\t{note}\n")
     Path(out).write_text("".join(lines))
     if mend_file is not None:
         Path(mend_file).write_text("".join(f"{name}\n" for name in sorted(mend)))
+    handed_on = f", and {len(mend)} nets of the others are routed again in the next stage" if mend_file else ""
     print(f"unseen_violations: {len(new)} markers that the released database lacks; {stopping} shorts or markers at "
-          f"cells stop the flow" + (f", and {len(mend)} nets of the others are routed again in the next stage" if mend_file else "") +
-          f"; all in {out}")
+          f"cells stop the flow{handed_on}; all in {out}")
     sys.exit(1 if stopping else 0)
 
 

@@ -28,11 +28,10 @@ def digest(inputs):
     return total.hexdigest(), lines
 
 
-# Under make -n an input that an earlier stage would build may be missing; the key is then left as it is, and make
-# lists the stage.
+# Under make -n (the Makefile sets STAMP_DRY_RUN) an input that an earlier stage would build may be missing; the key
+# is then left as it is, and make lists the stage.
 def dry_run():
-    words = os.environ.get("MAKEFLAGS", "").split()
-    return bool(words) and not words[0].startswith("-") and "n" in words[0]
+    return bool(os.environ.get("STAMP_DRY_RUN"))
 
 
 # The key file is rewritten only when the digest changes, so make sees a new date on it only then and a fresh

@@ -7,7 +7,10 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 PYTHON_EXE ?= python3
 RTL_DIR ?= rtl
+# Thread counts, pinned, since a run repeats exactly only at a fixed count: 1.0's stages with 8 (as in runs R5 and
+# R8) and everything of the ECO with 12 (as in run R8).
 NUM_CORES := 8
+ECO_CORES := 12
 
 export BUILD_DIR := build/flow
 export FLOW_HOME
@@ -293,17 +296,20 @@ checks:
 # the whole sign-off: every check of the command in both modes, then the own checks
 SIGNOFF_OUT := build/signoff/icc
 
-# configuration, output folder, log
+# configuration, output folder, log, threads
 define signoff_run
-$(if $(DRY_RUN),echo "dry run: signoff run $(1) --out $(2)",signoff run $(1) --out $(2) -j $(NUM_CORES) \
+$(if $(DRY_RUN),echo "dry run: signoff run $(1) --out $(2)",signoff run $(1) --out $(2) -j $(4) \
   $(if $(RECORD),--record) 2>&1 | tee $(3))
 endef
 
+# The own checks of both databases come first, since they write the views, whose header names the commit and any
+# change in the tree; --record then changes runs/signoff.csv.
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/routed.png $(REPORTS)/9_eco_timing.txt
 	status=0; \
-	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(LOGS)/signoff.log) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(LOGS)/signoff.log,$(NUM_CORES)) || status=1; \
+	$(call signoff_run,$(ECO_CONFIG),$(ECO)/signoff/icc-clamp,$(ECO_LOGS)/signoff.log,$(ECO_CORES)) || status=1; \
 	exit $$status
 
 # release 1.1: the output clamp, as an ECO on the released routed database
@@ -316,7 +322,7 @@ ECO_KEYS := $(ECO_FLOW)/keys
 ECO_LOGS := $(ECO_FLOW)/logs
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_CONFIG := signoff/icc_clamp.toml
-ECO_OPENROAD := BUILD_DIR=$(ECO_FLOW) $(OPENROAD)
+ECO_OPENROAD := BUILD_DIR=$(ECO_FLOW) openroad -exit -no_init -threads $(ECO_CORES)
 RELEASED := $(BUILD_DIR)/final.odb
 
 .PHONY: eco-source eco-synth eco eco-function eco-checks eco-signoff eco-views eco-frozen
@@ -343,7 +349,8 @@ eco-function: eco-source
 # the patched RTL with the settings of 1.0, but mapped by ABC's delay script at half the period
 ECO_SYNTH_SETTINGS := ABC_AREA=1 ABC_CLOCK_PERIOD_IN_PS=420
 eco-synth: eco-source
-	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) RTL_DIR=$(ECO_SRC)/rtl SYNTH_SETTINGS="$(ECO_SYNTH_SETTINGS)"
+	$(MAKE) --no-print-directory synth BUILD_DIR=$(ECO_FLOW) RTL_DIR=$(ECO_SRC)/rtl SYNTH_SETTINGS="$(ECO_SYNTH_SETTINGS)" \
+	  NUM_CORES=$(ECO_CORES)
 
 $(ECO_FLOW)/1_synth.v: eco-synth
 
@@ -371,13 +378,13 @@ $(ECO_FLOW)/1_netlist.odb: $(ECO_KEYS)/1_netlist.key
 ECO_ROUTE := eco/route.sh eco/route.tcl eco/lists.tcl eco/new_violations.py
 
 $(ECO_FLOW)/released_drc.rpt: $(RELEASED) eco/check_drc.tcl eco/check_drc.sh eco/lists.tcl
-	NUM_CORES=$(NUM_CORES) eco/check_drc.sh $(RELEASED) $@
+	NUM_CORES=$(ECO_CORES) eco/check_drc.sh $(RELEASED) $@
 
 $(ECO_KEYS)/2_route.key: $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt FORCE
 	+@$(STAMP) $@ $(ECO_ROUTE) $(COMMON) $(ECO_FLOW)/1_netlist.odb $(ECO_FLOW)/released_drc.rpt
 
 $(ECO_FLOW)/2_route.odb: $(ECO_KEYS)/2_route.key
-	BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/route.sh 2 1_netlist.odb 1_touched.txt 1_added.txt 2>&1 \
+	BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(ECO_CORES) eco/route.sh 2 1_netlist.odb 1_touched.txt 1_added.txt 2>&1 \
 	  | tee $(ECO_LOGS)/2_route.log
 
 # The router's checker on the four strips after each routing stage, against the released database's markers. The
@@ -386,25 +393,35 @@ $(ECO_FLOW)/2_route.odb: $(ECO_KEYS)/2_route.key
 # left to the second: the repair lists that net to be routed again (reports/2_route_mend.txt).
 ECO_CHECK_DRC := eco/check_drc.sh eco/check_drc.tcl eco/lists.tcl eco/new_violations.py eco/unseen_violations.py
 
-$(ECO_FLOW)/reports/%_route_check.txt: $(ECO_FLOW)/%_route.odb $(ECO_FLOW)/released_drc.rpt $(ECO_CHECK_DRC)
-	NUM_CORES=$(NUM_CORES) eco/check_drc.sh $< $(ECO_FLOW)/reports/$*_route_drc_all.rpt
-	$(PYTHON) eco/unseen_violations.py $(ECO_FLOW)/released_drc.rpt $(ECO_FLOW)/reports/$*_route_drc_all.rpt \
-	  $(ECO_FLOW)/reports/$*_route_drc_all.rpt.clock_nets $@.partial \
-	  $(if $(filter 2,$*),$(ECO_FLOW)/reports/2_route_mend.txt)
-	mv $@.partial $@
+# stage, then the mend list that the second stage's check writes beside its report
+define route_check
+	NUM_CORES=$(ECO_CORES) eco/check_drc.sh $(ECO_FLOW)/$(1)_route.odb $(ECO_FLOW)/reports/$(1)_route_drc_all.rpt
+	$(PYTHON) eco/unseen_violations.py $(ECO_FLOW)/released_drc.rpt $(ECO_FLOW)/reports/$(1)_route_drc_all.rpt \
+	  $(ECO_FLOW)/reports/$(1)_route_drc_all.rpt.clock_nets $(ECO_FLOW)/reports/$(1)_route_check.txt.partial $(2)
+	mv $(ECO_FLOW)/reports/$(1)_route_check.txt.partial $(ECO_FLOW)/reports/$(1)_route_check.txt
+endef
+
+# The mend list is a target of the first stage's check with its report, so that a folder whose report predates the
+# list runs the check again instead of stopping the repair's stamp on a missing input.
+$(ECO_FLOW)/reports/2_route_check.txt $(ECO_FLOW)/reports/2_route_mend.txt &: $(ECO_FLOW)/2_route.odb \
+  $(ECO_FLOW)/released_drc.rpt $(ECO_CHECK_DRC)
+	$(call route_check,2,$(ECO_FLOW)/reports/2_route_mend.txt)
+
+$(ECO_FLOW)/reports/3_route_check.txt: $(ECO_FLOW)/3_route.odb $(ECO_FLOW)/released_drc.rpt $(ECO_CHECK_DRC)
+	$(call route_check,3)
 
 $(ECO_FLOW)/2_route.spef: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/reports/2_route_check.txt flow/extract.tcl
 	EXTRACT_DB=2_route.odb $(ECO_OPENROAD) flow/extract.tcl 2>&1 | tee $(ECO_LOGS)/2_extract.log
 
 # timing repair of the new cells on extracted parasitics, and routing of the nets that it changed
-$(ECO_KEYS)/3_repair.key: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef FORCE
+$(ECO_KEYS)/3_repair.key: $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef $(ECO_FLOW)/reports/2_route_mend.txt FORCE
 	+@$(STAMP) $@ eco/repair.tcl $(ECO_ROUTE) $(COMMON) $(SDC) $(ECO_FLOW)/2_route.odb $(ECO_FLOW)/2_route.spef \
 	  $(ECO_FLOW)/reports/2_route_mend.txt
 
 $(ECO_FLOW)/3_route.odb: $(ECO_KEYS)/3_repair.key
 	$(ECO_OPENROAD) eco/repair.tcl 2>&1 | tee $(ECO_LOGS)/3_repair.log
 	if [ -s $(ECO_FLOW)/3_reroute.txt ]; then \
-	  BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(NUM_CORES) eco/route.sh 3 3_repair.odb 3_reroute.txt 3_repaired.txt 2>&1 \
+	  BUILD_DIR=$(ECO_FLOW) NUM_CORES=$(ECO_CORES) eco/route.sh 3 3_repair.odb 3_reroute.txt 3_repaired.txt 2>&1 \
 	    | tee $(ECO_LOGS)/3_route.log; \
 	else \
 	  cp $(ECO_FLOW)/3_repair.odb $@; \
@@ -439,7 +456,7 @@ $(ECO_FLOW)/routed.png: $(ECO_FLOW)/final.odb scripts/layout_image.tcl scripts/l
 $(ECO_FLOW)/reports/final_timing.txt: $(ECO_FLOW)/final.odb flow/report_timing.tcl
 	for mode in func shift; do \
 	  for corner in slow fast; do \
-	    BUILD_DIR=$(ECO_FLOW) TIMING_DB=final.odb TIMING_MODE=$$mode TIMING_CORNER=$$corner $(OPENROAD) \
+	    TIMING_DB=final.odb TIMING_MODE=$$mode TIMING_CORNER=$$corner $(ECO_OPENROAD) \
 	      flow/report_timing.tcl 2>&1 | tee $(ECO_LOGS)/final_timing_$${mode}_$$corner.log \
 	      | sed -n '/^worst slack max/,/^failing hold/p' | sed "s/^/$$mode $$corner  /"; \
 	  done; \
@@ -454,7 +471,7 @@ eco-frozen: $(ECO_FLOW)/1_netlist.odb
 	$(PYTHON) eco/frozen.py $(ECO_FLOW)/reports/netlist.txt $(RELEASED) > signoff/icc_clamp.frozen.toml
 
 ECO_CHECKS := CHECK_BUILD=$(ECO_FLOW) CHECKS_DIR=$(ECO)/checks FOURSTATE_RTL=$(ECO_SRC)/rtl VIEWS_DIR=$(ECO)/views \
-  FLOORPLAN_REPORT=$(REPORTS)/floorplan.txt
+  FLOORPLAN_REPORT=$(REPORTS)/floorplan.txt NUM_CORES=$(ECO_CORES)
 
 eco-checks: eco
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
@@ -464,7 +481,7 @@ eco-views: eco
 
 eco-signoff: eco
 	status=0; \
-	$(call signoff_run,$(ECO_CONFIG),$(ECO)/signoff/icc-clamp,$(ECO_LOGS)/signoff.log) || status=1; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
+	$(call signoff_run,$(ECO_CONFIG),$(ECO)/signoff/icc-clamp,$(ECO_LOGS)/signoff.log,$(ECO_CORES)) || status=1; \
 	exit $$status
 endif

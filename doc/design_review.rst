@@ -196,7 +196,7 @@ The stitching of the 89 new registers into the scan chains was reviewed before i
 Release 1.1: closure after run R7
 ---------------------------------
 
-Run R7's ECO database failed sign-off on one setup endpoint and on shorts under fixed clock wires, and its hold margin at FF was 0.3 ps. Each failure was traced on R7's and 1.0's databases before the scripts changed (runs/release-1-1-eco.rst, R7 and R8). The rows below change the ECO plan.
+Run R7's ECO database failed sign-off on one setup endpoint and on shorts under fixed clock wires, and its hold margin at FF was 0.3 ps. Each failure was traced on R7's and 1.0's databases before the scripts changed (runs/release-1-1-eco.rst, R7 and R8). Rows E1 to E4 change the ECO plan. Row E5 traces the thinnest hold paths of release run R9 and changes nothing in release 1.1; its fixes are open items for the next ECO.
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +228,8 @@ Run R7's ECO database failed sign-off on one setup endpoint and on shorts under 
      - The four-state check takes its RTL as ``FOURSTATE_RTL``; ``RTL_DIR`` is never changed by a sub-make. ``make -n`` is run on the release checkout before the ECO's checks, and must list no 1.0 stage.
      - R8: every own check on both databases, after a ``make -n`` that listed no 1.0 stage.
 
+   * - E5
+     - Hold at FF in ``func`` of the two thinnest paths of runs R8 and R9, both released and both without a delay cell, traced on R9's ECO and 1.0 databases (runs/release-1-1-eco.rst, R9). ``u_linearize.u_port.g_sram[1].u_sram.u_macro/addr_in[6]`` fell from +7.26 to +0.06 ps: the launch clock (the request gate's branch behind ``clkbuf_0_pix_clk``) arrives 5.80 ps earlier, because the trunk ``pix_clk_trunk`` from ``clock_port_buffer`` lost 4.25 fF (20.96 to 16.71 fF) when the released net ``net7554``, which lost a load to the ECO and was routed anew, no longer ran beside it (7.6 fF of coupling); the data path is 1.96 ps faster and the SRAM's clock 0.56 ps earlier. ``u_grade.rsp_data[8]`` fell from +20.83 to +0.08 ps: its leaf ``clknet_leaf_29_pix_clk_regs`` gained eight new registers of ``u_reencode`` (9 to 17 sinks, 10.4 to 23.0 fF), so its clock comes 13.86 ps later with 46.9 instead of 15.0 ps of slew and a hold time 2.43 ps longer, while its launch comes 4.27 ps earlier.
+     - low
+     - Not changed in release 1.1. The repair gives a released endpoint a delay cell only when its hold slack is below 0 ps at the repair (here ``addr_in[5]`` of the same SRAM, now +25.64 ps), so released endpoints that the ECO brings to between 0 and 5 ps stay there, while new paths are taken to 5 ps. Open for the next ECO: the same 5 ps for a released endpoint whose slack the ECO lowers, and a limit on the load that new registers add to a leaf rather than only their number.
+     - The hold traces of R9 (runs/reports/r9-hold-trace-1.0.txt and r9-hold-trace-1.1.txt, written by runs/reports/hold_trace.tcl), and sign-off's ``slack`` at FF on R9's ECO database.

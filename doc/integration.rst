@@ -239,8 +239,10 @@ and checks as above. For the die the following changes and stays.
    * - Latency and throughput
      - 46 clocks and one pixel per clock, as before
    * - Margins inside the macro
-     - setup +4.6 ps at SS and hold +0.06 ps at FF (1.0: +9.0 and +3.6 ps), run R8. The thinnest hold paths end at
-       released endpoints, an SRAM address pin among them. A flat timing of the die on the
+     - setup +4.6 ps at SS and hold +0.06 ps at FF (1.0: +9.0 and +3.6 ps), runs R8 and R9. The two thinnest hold
+       paths (+0.06 and +0.08 ps) end at released endpoints, an SRAM address pin and a register read-back flip-flop,
+       which lost their 1.0 margin to a clock trunk that a rerouted neighbour no longer loads and to new registers on
+       a clock leaf (doc/design_review.rst, E5). A flat timing of the die on the
        macro's netlist and parasitics can read hold inside it a few ps worse than the macro alone; the timing models
        carry the port arcs only
    * - Register map
@@ -248,7 +250,7 @@ and checks as above. For the die the following changes and stays.
        A ``READ`` of 0x0004 answers ``ADDRESS`` in 1.0 and ``OK`` in 1.1, which tells a host the release
    * - Scan
      - the 89 new registers are scan flip-flops on pixel chains 2, 3 and 4, each just ahead of the released
-       flip-flop nearest to it. Those chains grow from 1,051 to 1,052, 1,092 and 1,098 flip-flops (run R8), so their lengths
+       flip-flop nearest to it. Those chains grow from 1,051 to 1,052, 1,092 and 1,098 flip-flops (runs R8 and R9), so their lengths
        become even and a copy no longer inverts them. Chains 0, 1, 5, 6 and 7, every chain's first flip-flop, lockup
        latch, ``scan_in`` and ``scan_out``, and the stacking rules stay as in 1.0. ``icc_scan_chains.txt`` of the 1.1
        views gives the new order, from which the die's patterns are generated again

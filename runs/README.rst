@@ -177,11 +177,23 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - 1.0: 0; 1.1: router 0, stage check stopped once (3 markers at a cell, mended), sign-off 0
      - 1.0 as R5; 1.1: 10,037
      - release-1-1-eco.rst
+   * - R9
+     - 39a0c7a
+     - release run of 1.1: one ``make signoff RECORD=1`` from an empty folder, 1.0 and the ECO to GDS, both signed off (PASS)
+     - 1.0: +9.0; 1.1: +4.6
+     - 0
+     - 1.0: +3.6; 1.1: +0.06
+     - 0
+     - 1.0: 0; 1.1: router 0, stage checks passed, sign-off 0; deck 0 on 220 (1.0) and 226 (1.1) of 250 windows
+     - 1.0 as R5; 1.1: 10,037
+     - release-1-1-eco.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
 
 The pictures in images/ are made by ``scripts/layout_image.tcl``: placed.png from the placed database of run P3, and
 routed.png with its larger copy routed_large.png (``make final``, build/flow/routed.png) from the routed database of
-run R5, with the M4 and M5 wires alone. eco.png shows the ECO database of run R8 with the cells that the
-ECO added highlighted (``make eco``, build/eco/flow/routed.png). runs/signoff.csv holds the figures that ``signoff run --record`` wrote for runs
-R5 and R8 (``icc``, unchanged) and R8 (``icc-clamp``), and reports/ holds excerpts of its sign-off, routed timing, clock tree and own checks.
+run R5, with the M4 and M5 wires alone. eco.png shows the ECO database of run R9 with the cells that the
+ECO added highlighted (``make eco``, build/eco/flow/routed.png). runs/signoff.csv holds the figures that ``signoff
+run --record`` wrote in run R9 for ``icc`` and ``icc-clamp`` (R5's and R8's were the same), and reports/ holds
+excerpts of the runs' sign-off, routed timing, clock tree and own checks, with hold_trace.tcl, which wrote the hold
+paths of reports/r9-hold-trace.txt.

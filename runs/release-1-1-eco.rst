@@ -456,4 +456,240 @@ by ``scripts/drc_windows.py``:
 
 Together they checked 211 of the 250 windows, with no marker; 39 windows were drawn by no seed.
 
-Not done in R8: a clean run of one commit from end to end.
+Not done in R8: a clean run of one commit from end to end. That is run R9.
+
+Run R9
+------
+
+R9 is the release run of 1.1: one ``make signoff RECORD=1`` in a fresh clone of commit 39a0c7a, with build/ linked to
+an empty folder outside the clone (/var/cache/koror-icc/r9/build), an empty home folder, and only ``PATH``,
+``FLOW_HOME``, ``PYTHON_EXE``, ``PDK_ROOT``, ``PDK``, ``LANG``, ``HOME`` and ``TMPDIR`` in the environment. The thread
+counts are the Makefile's: ``NUM_CORES := 8`` for 1.0's stages and checks and 1.0's sign-off, ``ECO_CORES := 12`` for
+every ECO stage, the ECO's checks and its sign-off; the views are written with 4 threads, as in every run before. The
+run started at 15:38 and ended at 20:06 with exit 0, on a machine other than R8's (15 cores, 48 GB; OpenROAD 26Q2,
+Yosys 0.69, ``signoff`` 1.6d). No file of the clone was edited during the run; documents were written in another
+checkout.
+
+Before the run, three changes landed in 39a0c7a, each in the Makefile alone:
+
+- The first ECO routing stage's check now names ``reports/2_route_mend.txt`` as a target beside its report (one
+  grouped rule), and the repair's key lists it as a prerequisite. A build folder whose check report predates the mend
+  list then runs the check again instead of stopping the repair's stamp on a missing input. Shown on a copy of R9's
+  build folder, in clones whose files carry a date before the build, with the mend list removed and the check report
+  and the extraction touched: at 9aa374f ``make build/eco/flow/keys/3_repair.key`` stopped at once with ``stamp:
+  missing input build/eco/flow/reports/2_route_mend.txt`` (exit 2); at 39a0c7a the same command ran the check
+  again, which wrote the same report and mend list (``_033917_``) as the run, extracted again and wrote the key
+  (exit 0; reports/r9-mend-rule.txt). The key changed, although the new SPEF equals the run's but for its ``*DATE``
+  line: a stage key over an extraction changes whenever the extraction runs again (an open item, below).
+- The own checks of both databases, which write the views, now run before the two sign-off runs, so ``--record`` has
+  not yet changed runs/signoff.csv when the views' header reads the tree. R9's views name commit 39a0c7a with no
+  local changes, for 1.0 (build/views/icc_latency.txt) and for 1.1 (build/eco/views/icc_latency.txt).
+- The thread counts are pinned as above. No stage key holds a thread count, and the 1.0 stage recipes are unchanged
+  apart from the sign-off call's thread argument. On a copy of R9's build folder, ``make -n build/flow/final.gds
+  build/flow/routed.png build/flow/reports/9_eco_timing.txt`` in a clone of the parent commit 9aa374f, whose files
+  carry a date before the build, ran the 16 stamps of 1.0's stages, none of which changed a key or would have, and
+  listed no stage (reports/r9-make-n.txt): no 1.0 stage key differs between the two commits.
+
+``make -n signoff RECORD=1`` on the clone before the run (reports/r9-make-n.txt) listed every stage of both releases
+from synthesis, 1.0's with ``-threads 8`` and the ECO's with ``-threads 12`` or ``NUM_CORES=12``, and the two sign-off
+calls as ``dry run`` lines. It also listed 1.0's stages a second time with 12 threads, under the ECO's checks, which
+call make with ``NUM_CORES=12`` and, in an empty folder, see nothing built; in the run they found 1.0 built, and its
+log has each 1.0 stage once, with 8 threads. Under ``make -n`` the stamps still write a key whose inputs all exist:
+the dry run wrote the two synthesis keys and the ECO's source key into the empty build folder, which was emptied again
+before the run. ``git status`` on the clone after the run found the tree clean (reports/r9-make-n.txt): ``--record``
+rewrote runs/signoff.csv for both levels with the figures that it already held, and the one addition is the ignored
+eco/__pycache__ with the byte code of eco's Python scripts. runs/images/eco.png, R9's picture of the ECO database, is
+byte for byte the one that R8 made.
+
+1.0, stage by stage against R5 and R8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, figure
+     - R5 (R8 the same where it recorded them)
+     - R9
+   * - synthesis, cells
+     - 67,491
+     - 67,491
+   * - global routing, stage end: setup / TNS (ps)
+     - -16.9 / -104.9
+     - -16.9 / -104.9
+   * - detailed routing, router violations by pass
+     - to 0
+     - 16,601, 1,675, 874, 25, 6, 6, 0
+   * - routed, ``func`` SS setup / hold (ps)
+     - +9.0 / +21.6
+     - +9.0 / +21.6
+   * - routed, ``func`` FF setup / hold (ps)
+     - +263.1 / +3.6
+     - +263.1 / +3.6
+   * - routed, ``shift`` SS setup / hold, FF hold (ps)
+     - +321.4 / +33.6, +6.3
+     - +321.4 / +33.6, +6.3
+   * - ``pix_clk`` tree at SS, insertion / skew (ps)
+     - 335.6 / 63.2
+     - 335.6 / 63.2
+   * - own checks (GDS, scan flush, four-state, clock tree, Vt 9.2%, layout, link, models, pins)
+     - all pass
+     - all pass; ring hold at FF 90.2 ps
+   * - sign-off at ``icc``
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 28 checks
+   * - GDS, MD5
+     - not recorded
+     - 44bff704a4b0004858edbb7f779e0fc2
+
+1.0 took 1 hour 34 minutes from the start to its GDS (R8: 1 hour 25 minutes on the former machine), and its own
+checks 20 minutes.
+
+ECO, stage by stage against R8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, figure
+     - R8
+     - R9
+   * - synthesis and cones: changed and new registers
+     - 74 and 89
+     - 74 and 89
+   * - netlist stage: cells removed, added, under a clock shape; chains 2, 3, 4
+     - 440, 1,609, 0; 1,052, 1,092, 1,098
+     - 440, 1,609, 0; 1,052, 1,092, 1,098
+   * - first routing stage: nets released (over new cells), fixed, routed, rounds
+     - 1,988 (1,177), 69,444, 3,597, 1
+     - 1,988 (1,177), 69,444, 3,597, 1
+   * - router violations by pass; peak memory
+     - 7,745, 420, 232, 18, 4, 4, 0; 30.2 GB
+     - 7,745, 420, 232, 18, 4, 4, 0; 30.1 GB
+   * - stage check: new markers; net handed to the repair
+     - 141; ``_033917_``
+     - 141; ``_033917_``
+   * - repair: setup / hold found (ps)
+     - -66.1 / -51.7
+     - -66.1 / -51.7
+   * - repair: resized, delay cells at released endpoints, hold buffers, legalized / moved, nets changed
+     - 16, 3, 44, 68 / 63, 152 and ``_033917_``
+     - 16, 3 (the same endpoints), 44, 68 / 63, 152 and ``_033917_``
+   * - second routing stage: nets routed, rounds, router violations by pass
+     - 301, 1, 1,295, 47, 15, 6, 6, 1, 0
+     - 301, 1, 1,295, 47, 15, 6, 6, 1, 0
+   * - stage check: new markers, stopping
+     - 150, none
+     - 150, none
+   * - swap stage
+     - +4.6 ps, nothing swapped
+     - +4.6 ps, nothing swapped
+   * - ECO timing: ``func`` SS setup / hold; FF setup / hold (ps)
+     - +4.6 / +22.6; +243.8 / +0.1
+     - +4.6 / +22.6; +243.8 / +0.1
+   * - ECO timing: ``shift`` SS setup / hold; FF hold (ps)
+     - +194.7 / +26.4; +6.3
+     - +194.7 / +26.4; +6.3
+   * - ``pix_clk`` tree at SS, insertion / skew (ps)
+     - 337.1 / 70.6
+     - 337.1 / 70.6
+   * - own checks of the ECO database, views with model and pin checks
+     - all pass (the layout check at acf9b4f)
+     - all pass (GDS, scan flush of one and two copies, four-state, clock tree, Vt 9.4%, layout, link, models, pins)
+   * - sign-off at ``icc-clamp``: added, removed, moved, rerouted; setup, hold
+     - PASS, 30 checks; 1,675, 440, 0, 4,114; +4.55, +0.06 ps
+     - PASS, 30 checks; 1,675, 440, 0, 4,114; +4.55, +0.06 ps
+   * - GDS, MD5
+     - not recorded
+     - 578e04dfe50497eed850f73e29f82220
+
+The ECO took 1 hour 24 minutes from its patched source to its GDS, with 12 threads.
+
+The GDS files could not be compared with R8's by checksum: R8's build folder was on the machine that this one
+replaced, and R8 recorded no checksum. R9's checksums are in the tables above, for the next run to compare. Since
+R9's 1.1 GDS is not shown equal to R8's, R8's 211 DRC windows do not carry over to it, and its windows were drawn
+again (below).
+
+**The two thinnest hold paths.** ``runs/reports/hold_trace.tcl`` timed both endpoints at FF in ``func`` on R9's 1.0
+and ECO databases, one database a session on its own SPEF (reports/r9-hold-trace-1.0.txt and r9-hold-trace-1.1.txt;
+the script stops on a pin that does not exist, as it did once on ``u_grade.rsp_data[8]/D``, whose register is
+``u_grade.rsp_data[8]$_SDFF_PN0_``). Neither endpoint has a delay cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (ps)
+     - ``addr_in[6]`` 1.0
+     - ECO
+     - ``rsp_data[8]`` 1.0
+     - ECO
+   * - launch clock at the register
+     - 172.77
+     - 166.97 (-5.80)
+     - 180.86
+     - 176.59 (-4.27)
+   * - data path, clock pin to endpoint
+     - 113.53
+     - 111.57 (-1.96)
+     - 75.37
+     - 75.18 (-0.19)
+   * - capture clock at the endpoint
+     - 221.37
+     - 220.81 (-0.56)
+     - 222.23
+     - 236.09 (+13.86)
+   * - hold time
+     - 50.00
+     - 50.00
+     - 5.49
+     - 7.92 (+2.43)
+   * - slack
+     - +7.26
+     - +0.06
+     - +20.83
+     - +0.08
+
+- ``addr_in[6]``: both clocks come from ``clock_port_buffer``, whose output net ``pix_clk_trunk`` is a clock net and
+  stayed fixed. Its extracted load fell from 20.96 to 16.71 fF, because ``net7554`` (the output of ``place7557``),
+  a released net that lost one load to the ECO and was routed anew by the first routing stage, no longer runs beside
+  it: 7.6 fF of coupling went. The wire to ``clkbuf_0_pix_clk`` then takes 17.30 instead of 22.03 ps, and the launch
+  register's branch, through the request clock gate, arrives 5.80 ps earlier; the SRAM's branch, behind
+  ``delaybuf_27_pix_clk``, gains only 0.56 ps. The launch register's output net lost 0.46 fF, so the data path is 1.96
+  ps faster. The repair put a delay cell before ``addr_in[5]`` of the same SRAM (``eco_hold_delay_312310``, now
+  +25.64 ps), which failed at the repair, and not before ``addr_in[6]``, which did not.
+- ``u_grade.rsp_data[8]``: its leaf ``clknet_leaf_29_pix_clk_regs`` gained eight new registers
+  (``u_reencode.staged_low[0]``, ``[1]``, ``[6]``, ``[7]``, ``[8]``, ``[9]``, ``[11]`` and ``u_reencode.swap[1]``),
+  from 9 sinks to 17, and its load rose from 10.40 to 23.00 fF. The register's clock comes 13.86 ps later, with 46.9
+  ps of slew instead of 15.0, which lengthens its hold time by 2.43 ps. The launch register sits on the branch behind
+  the trunk and comes 4.27 ps earlier.
+
+R7's worst such path (row E3) lost its margin to the same trunk and to a new register on its capture leaf. The cause
+lies in two rules of the ECO: the repair gives a released endpoint a delay cell only when its hold slack is below
+0 ps at the repair, while new paths are taken to 5 ps, and a leaf may take up to eight new registers whatever load
+that adds. This release changes neither; both are open items for the next ECO (doc/design_review.rst, E5).
+
+**DRC windows.** Each ``signoff run ... --only drc --seed N`` ran at 39a0c7a in its own ``--out`` folder, from a
+second clone whose build/ was R9's, on cores that the run left free: seeds 2 to 12 on the 1.0 GDS with 3 threads
+while the ECO ran with 12 (seed 13 was stopped when the ECO's sign-off began, and is not counted), then seeds 2 to
+13 on the 1.1 GDS, with 3 threads during 1.0's sign-off and with 7, two at a time, after the run.
+``scripts/drc_windows.py`` counted the windows (reports/r9-drc-windows.txt):
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - Runs
+     - Windows checked
+     - Markers
+   * - 1.0 (R9)
+     - sign-off's draw and seeds 2 to 12
+     - 220 of 250 (50, 40, 31, 18, 27, 17, 11, 6, 6, 8, 4, 2 new)
+     - none
+   * - 1.1 (R9)
+     - sign-off's draw and seeds 2 to 13
+     - 226 of 250 (50, 41, 29, 19, 27, 20, 14, 6, 5, 8, 4, 1, 2 new)
+     - none
+
+On the 1.1 GDS, sign-off's draw and seeds 2 to 9 found the same numbers of new windows as on R8's (211 in all), while
+on the 1.0 GDS the same seeds drew otherwise: the draw depends on the layout, so the equal counts hint that R9's 1.1
+GDS matches R8's, but that was not compared. 24 windows of the 1.1 GDS and 30 of the 1.0 GDS were drawn by no seed.
+

@@ -667,6 +667,13 @@ lies in two rules of the ECO: the repair gives a released endpoint a delay cell 
 0 ps at the repair, while new paths are taken to 5 ps, and a leaf may take up to eight new registers whatever load
 that adds. This release changes neither; both are open items for the next ECO (doc/design_review.rst, E5).
 
+**What changed since 1.0's design.** ``git diff 066f1fb..f1e68b2 -- rtl tb model constraints flow``, from the
+commit of run R6's 1.0 sign-off to the commit that declares 1.1, lists one changed line: flow/views.tcl writes the
+views' database path as the Makefile names it instead of normalized. The RTL, bench, model, constraints and the rest
+of 1.0's flow are those of 066f1fb. Since then eco/, the Makefile, four scripts (check_floorplan.tcl, drc_windows.py,
+layout_view.tcl, stamp.py) and the sign-off configuration (1.0's split into icc.toml and icc.common.toml, and the
+ECO's icc_clamp.toml and icc_clamp.frozen.toml) changed.
+
 **DRC windows.** Each ``signoff run ... --only drc --seed N`` ran at 39a0c7a in its own ``--out`` folder, from a
 second clone whose build/ was R9's, on cores that the run left free: seeds 2 to 12 on the 1.0 GDS with 3 threads
 while the ECO ran with 12 (seed 13 was stopped when the ECO's sign-off began, and is not counted), then seeds 2 to

@@ -7,7 +7,7 @@
 #   TRACE_OUT   report file
 # Run from the checkout: BUILD_DIR=... TRACE_DB=... openroad -no_init -exit runs/reports/hold_trace.tcl
 source flow/open.tcl
-open_design $::env(TRACE_DB) {fast FF}
+open_design $::env(TRACE_DB) [list fast [dict get $timing_corners fast]]
 read_spef $::env(TRACE_SPEF)
 read_constraints $::env(TRACE_MODE)
 set_propagated_clock [all_clocks]

@@ -196,4 +196,4 @@ run R5, with the M4 and M5 wires alone. eco.png shows the ECO database of run R9
 ECO added highlighted (``make eco``, build/eco/flow/routed.png). runs/signoff.csv holds the figures that ``signoff
 run --record`` wrote in run R9 for ``icc`` and ``icc-clamp`` (R5's and R8's were the same), and reports/ holds
 excerpts of the runs' sign-off, routed timing, clock tree and own checks, with hold_trace.tcl, which wrote the hold
-paths of reports/r9-hold-trace.txt.
+paths of reports/r9-hold-trace-1.0.txt and r9-hold-trace-1.1.txt.

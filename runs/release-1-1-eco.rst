@@ -480,7 +480,7 @@ Before the run, three changes landed in 39a0c7a, each in the Makefile alone:
   missing input build/eco/flow/reports/2_route_mend.txt`` (exit 2); at 39a0c7a the same command ran the check
   again, which wrote the same report and mend list (``_033917_``) as the run, extracted again and wrote the key
   (exit 0; reports/r9-mend-rule.txt). The key changed, although the new SPEF equals the run's but for its ``*DATE``
-  line: a stage key over an extraction changes whenever the extraction runs again (an open item, below).
+  line: a stage key over an extraction changes whenever the extraction runs again (an open item in the README).
 - The own checks of both databases, which write the views, now run before the two sign-off runs, so ``--record`` has
   not yet changed runs/signoff.csv when the views' header reads the tree. R9's views name commit 39a0c7a with no
   local changes, for 1.0 (build/views/icc_latency.txt) and for 1.1 (build/eco/views/icc_latency.txt).

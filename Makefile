@@ -12,20 +12,35 @@ RTL_DIR ?= rtl
 NUM_CORES := 8
 ECO_CORES := 12
 
+# The compact derivative (release 2.0) runs this same flow with a settings file of its own, read after
+# flow/settings.tcl by flow/variant.tcl, in a build folder of its own: its targets (make compact and the rest, below)
+# call make with VARIANT=compact. With no VARIANT, every command and stage key is that of 1.0 and 1.1.
+VARIANT ?=
+ifeq ($(VARIANT),compact)
+VARIANT_SETTINGS := flow/compact.tcl
+export BUILD_DIR := build/compact/flow
+LAYOUT_TARGET := icc-compact
+VIEWS_RELEASE := release 2.0, icc-compact, compact derivative of 1.1 on a 226.8 x 90.72 um outline
+else ifeq ($(VARIANT),)
 export BUILD_DIR := build/flow
+LAYOUT_TARGET := icc
+else
+$(error unknown VARIANT $(VARIANT))
+endif
+VARIANT_RUN := $(if $(VARIANT_SETTINGS),flow/variant.sh $(VARIANT_SETTINGS))
 export FLOW_HOME
 KEYS := $(BUILD_DIR)/keys
 LOGS := $(BUILD_DIR)/logs
 REPORTS := $(BUILD_DIR)/reports
 
-OPENROAD := openroad -exit -no_init -threads $(NUM_CORES)
+OPENROAD := $(VARIANT_RUN) openroad -exit -no_init -threads $(NUM_CORES)
 # n under make -n. A recipe line that calls make runs under make -n as well, so the sign-off in such a line only
 # prints itself then; stamps run under make -n too, so that a dry run lists only the stages whose inputs changed.
 DRY_RUN := $(if $(filter-out -%,$(firstword $(MAKEFLAGS))),$(findstring n,$(firstword $(MAKEFLAGS))))
 STAMP := STAMP_DRY_RUN=$(DRY_RUN) $(PYTHON) scripts/stamp.py
 DONT_USE := $(shell sed -n 's/^set dont_use_cells {\(.*\)}/\1/p' flow/settings.tcl)
 SDC := constraints/icc_func.sdc constraints/icc_shift.sdc constraints/icc_common.sdc
-COMMON := flow/open.tcl flow/settings.tcl
+COMMON := flow/open.tcl flow/settings.tcl $(if $(VARIANT_SETTINGS),$(VARIANT_SETTINGS) flow/variant.tcl flow/variant.sh)
 
 .PHONY: synth floorplan place timing check-floorplan ci-flow cts route final check-clock-tree FORCE
 FORCE:
@@ -41,6 +56,14 @@ ORFS := env -u MAKEFLAGS -u MAKELEVEL make -f $(FLOW_HOME)/Makefile \
   PROJECT_ROOT=$(PROJECT_ROOT) RTL_DIR=$(abspath $(RTL_DIR)) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" $(SYNTH_SETTINGS)
 
+ifeq ($(VARIANT),compact)
+# The derivative's netlist is the synthesized 1.1 netlist: the synthesis of the patched source (make eco-synth),
+# which the derivative's targets run first.
+$(BUILD_DIR)/1_synth.odb: build/eco/flow/1_synth.odb | $(BUILD_DIR) $(LOGS) $(REPORTS)
+	cp build/eco/flow/1_synth.v $(BUILD_DIR)/1_synth.v
+	cp $< $@
+	COUNT_DB=$@ COUNT_REPORT=$(REPORTS)/1_synth_cells.txt $(OPENROAD) scripts/count_cells.tcl
+else
 $(KEYS)/synth.key: FORCE | $(KEYS)
 	+@$(STAMP) $@ $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/config.mk \
 	  "DONT_USE_CELLS=$(DONT_USE)" "FLOW_HOME=$(FLOW_HOME)" $(SYNTH_SETTINGS)
@@ -51,6 +74,7 @@ $(BUILD_DIR)/1_synth.odb: $(KEYS)/synth.key | $(LOGS) $(REPORTS)
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD_DIR)/1_synth.v
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 	COUNT_DB=$@ COUNT_REPORT=$(REPORTS)/1_synth_cells.txt $(OPENROAD) scripts/count_cells.tcl
+endif
 
 synth: $(BUILD_DIR)/1_synth.odb
 
@@ -161,16 +185,21 @@ define stream
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3)/final_gds.log
 endef
 
+# The derivative's GDS is written with the dates of its library and cell records at zero, so that its MD5 repeats
+# from run to run; scripts/gds_checksum.py gives the same dateless MD5 for any GDS.
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
-	$(call stream,$(BUILD_DIR),$@,$(LOGS))
+	$(call stream,$(BUILD_DIR),$(if $(VARIANT),$@.dated,$@),$(LOGS))
+	$(if $(VARIANT),$(PYTHON) scripts/gds_checksum.py $@.dated --zero-dates $@ | tee $(LOGS)/final_gds_checksum.txt)
+	$(if $(VARIANT),rm $@.dated)
 
 # the routed picture shows M4 and M5 alone, with the video bus between the SRAM groups and the pins of every edge,
 # in two sizes
 $(BUILD_DIR)/routed.png: $(BUILD_DIR)/final.odb scripts/layout_image.tcl scripts/layout_view.tcl
 	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.5 IMAGE_WIRES=1 IMAGE_LAYERS="M4 M5" IMAGE_DB=final.odb IMAGE_FILE=$@ \
-	  openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
+	  $(VARIANT_RUN) openroad -no_init -exit scripts/layout_image.tcl > $(LOGS)/routed_image.log 2>&1
 	QT_QPA_PLATFORM=offscreen IMAGE_RESOLUTION=0.2 IMAGE_WIRES=1 IMAGE_LAYERS="M4 M5" IMAGE_DB=final.odb \
-	  IMAGE_FILE=$(BUILD_DIR)/routed_large.png openroad -no_init -exit scripts/layout_image.tcl >> $(LOGS)/routed_image.log 2>&1
+	  IMAGE_FILE=$(BUILD_DIR)/routed_large.png $(VARIANT_RUN) openroad -no_init -exit scripts/layout_image.tcl \
+	  >> $(LOGS)/routed_image.log 2>&1
 
 check-gds: $(CHECK_BUILD)/final.gds
 	$(PYTHON_EXE) scripts/check_gds.py $(CHECK_BUILD)/final.gds $(CHECK_BUILD)/final.def 2>&1 \
@@ -181,7 +210,7 @@ final: $(BUILD_DIR)/final.gds $(BUILD_DIR)/routed.png $(REPORTS)/9_eco_timing.tx
 	$(MAKE) check-clock-tree CLOCK_DB=final.odb
 
 check-floorplan: $(BUILD_DIR)/5_detail_place.odb
-	CHECK_DB=5_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+	LAYOUT_TARGET=$(LAYOUT_TARGET) CHECK_DB=5_detail_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 # CI runs the flow through global placement and scan stitching, then fails on any of the flow checks.
 ci-flow: $(BUILD_DIR)/4_scan_stitch.odb
@@ -195,7 +224,7 @@ ci-flow: $(BUILD_DIR)/4_scan_stitch.odb
 # checks of every landing
 SIGNOFF_CONFIG := signoff/icc.toml
 
-.PHONY: ci model-test function early check-placed
+.PHONY: ci model-test gds-test function early check-placed
 model-test:
 	$(PYTHON) -m unittest discover -s model
 
@@ -206,23 +235,27 @@ early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_scan_stitch.odb --out build/signoff/early -j $(NUM_CORES)
 
 check-placed: ci-flow
-	CHECK_DB=4_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_placed.log
+	LAYOUT_TARGET=$(LAYOUT_TARGET) CHECK_DB=4_scan_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_placed.log
 
-ci: model-test function eco-function ci-flow early check-placed
+gds-test:
+	$(PYTHON) -m unittest discover -s tests/gds
+
+ci: model-test gds-test function eco-function ci-flow early check-placed
 
 # hand-off views: netlist, parasitics, abstract and layout, then the constraints of each mode and one timing model a
 # corner, each in an openroad process of its own
 VIEWS_DB ?= final.odb
 VIEWS_GDS ?= $(CHECK_BUILD)/$(VIEWS_DB:.odb=.gds)
 VIEWS_DIR ?= build/views
-VIEWS_OPENROAD := openroad -exit -no_init -threads 4
+VIEWS_OPENROAD := $(VARIANT_RUN) openroad -exit -no_init -threads 4
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 
 .PHONY: views check-models check-pins
 
 $(CHECK_BUILD)/keys/views.key: $(CHECK_BUILD)/$(VIEWS_DB) $(VIEWS_GDS) FORCE
 	+@$(STAMP) $@ flow/views.tcl flow/views_sdc.tcl flow/views_lib.tcl constraints/icc_views.sdc $(COMMON) $(SDC) \
-	  $(CHECK_BUILD)/$(VIEWS_DB) $(VIEWS_GDS) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR)
+	  $(CHECK_BUILD)/$(VIEWS_DB) $(VIEWS_GDS) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) \
+	  $(if $(VIEWS_RELEASE),scripts/views_header.py scripts/gds_checksum.py "VIEWS_RELEASE=$(VIEWS_RELEASE)")
 
 $(VIEWS_DIR)/icc_ff.lib: $(CHECK_BUILD)/keys/views.key
 	rm -rf $(VIEWS_DIR)
@@ -237,6 +270,7 @@ $(VIEWS_DIR)/icc_ff.lib: $(CHECK_BUILD)/keys/views.key
 	for corner in ss tt ff; do \
 	  VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views_lib.tcl 2>&1 | tee $(CHECK_LOGS)/views_$$corner.log; \
 	done
+	$(if $(VIEWS_RELEASE),$(PYTHON) scripts/views_header.py $(VIEWS_DIR) "$(VIEWS_RELEASE)")
 
 views: $(VIEWS_DIR)/icc_ff.lib
 
@@ -269,7 +303,8 @@ check-vt: $(FINAL_DB)
 
 FLOORPLAN_REPORT ?= $(CHECK_BUILD)/reports/floorplan.txt
 check-layout: $(FINAL_DB)
-	BUILD_DIR=$(CHECK_BUILD) CHECK_DB=final.odb FLOORPLAN_REPORT=$(FLOORPLAN_REPORT) $(OPENROAD) \
+	BUILD_DIR=$(CHECK_BUILD) CHECK_DB=final.odb FLOORPLAN_REPORT=$(FLOORPLAN_REPORT) LAYOUT_TARGET=$(LAYOUT_TARGET) \
+	  $(OPENROAD) \
 	  scripts/check_floorplan.tcl 2>&1 \
 	  | tee $(CHECK_LOGS)/check_layout.log
 
@@ -483,5 +518,59 @@ eco-signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS) || status=1; \
 	$(call signoff_run,$(ECO_CONFIG),$(ECO)/signoff/icc-clamp,$(ECO_LOGS)/signoff.log,$(ECO_CORES)) || status=1; \
+	exit $$status
+endif
+
+# release 2.0: the compact derivative icc-compact, the function of 1.1 on a 226.8 x 90.72 um outline, built from the
+# synthesized 1.1 netlist by the flow above with flow/compact.tcl (VARIANT=compact) in build/compact
+ifeq ($(VARIANT),)
+COMPACT := build/compact
+COMPACT_CORES := 8
+COMPACT_CONFIG := signoff/icc_compact.toml
+COMPACT_LOGS := $(COMPACT)/flow/logs
+COMPACT_MAKE := $(MAKE) --no-print-directory VARIANT=compact NUM_CORES=$(COMPACT_CORES) CHECKS_DIR=$(COMPACT)/checks \
+  VIEWS_DIR=$(COMPACT)/views FOURSTATE_RTL=$(ECO_SRC)/rtl
+
+.PHONY: compact-synth compact-place compact-ci-flow compact-early compact-route compact compact-checks compact-views \
+  compact-signoff
+
+compact-synth: eco-synth
+
+# placed timing and size, then the global routing stage's timing: where the floorplan is judged
+compact-place: compact-synth
+	$(COMPACT_MAKE) place check-floorplan
+
+compact-route: compact-synth
+	$(COMPACT_MAKE) $(COMPACT)/flow/reports/7_global_route_timing.txt
+	cat $(COMPACT)/flow/reports/7_global_route_timing.txt
+
+# CI: the derivative through global placement and scan stitching with the flow and floorplan checks, then the sign-off
+# command's early checks on that database
+compact-ci-flow: compact-synth
+	status=0; \
+	$(COMPACT_MAKE) ci-flow || status=1; \
+	$(COMPACT_MAKE) check-placed || status=1; \
+	exit $$status
+
+compact-early: compact-ci-flow
+	signoff run $(COMPACT_CONFIG) --early $(COMPACT)/flow/4_scan_stitch.odb --out $(COMPACT)/signoff/early \
+	  -j $(COMPACT_CORES)
+
+ci: compact-early
+
+compact: compact-synth
+	$(COMPACT_MAKE) final
+
+compact-checks: compact
+	$(COMPACT_MAKE) checks
+
+compact-views: compact
+	$(COMPACT_MAKE) check-models check-pins
+
+compact-signoff: compact
+	status=0; \
+	$(COMPACT_MAKE) checks || status=1; \
+	$(call signoff_run,$(COMPACT_CONFIG),$(COMPACT)/signoff/icc-compact,$(COMPACT_LOGS)/signoff.log,$(COMPACT_CORES)) \
+	  || status=1; \
 	exit $$status
 endif

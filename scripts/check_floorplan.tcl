@@ -32,10 +32,26 @@ proc expect {condition message} {
   }
 }
 
+# The outline of each sign-off target (LAYOUT_TARGET, icc when unset): die width and height in um, and the
+# utilization at start that the plan derives, in percent.
+set outlines {
+  icc {243.0 97.2 54}
+  icc-compact {226.8 90.72 63}
+}
+set target icc
+if {[info exists ::env(LAYOUT_TARGET)]} {
+  set target $::env(LAYOUT_TARGET)
+}
+if {![dict exists $outlines $target]} {
+  error "no outline for LAYOUT_TARGET $target"
+}
+lassign [dict get $outlines $target] want_width want_height want_start
+set outline "$want_width x $want_height um"
+
 # targets held by the settings
 set problems {}
-expect {$die_width == 243.0 && $die_height == 97.2} "outline is $die_width x $die_height um, not 243.0 x 97.2"
-expect {$target_utilization == 0.54} "target_utilization is $target_utilization, not 0.54"
+expect {$die_width == $want_width && $die_height == $want_height} "outline is $die_width x $die_height um, not $outline"
+expect {$target_utilization == $want_start / 100.0} "target_utilization is $target_utilization, not [expr {$want_start / 100.0}]"
 expect {$macro_channel >= 12.0} "macro_channel is $macro_channel um, under 12"
 expect {$video_layer eq "M4"} "video pins on $video_layer"
 expect {$column_layer eq "M5"} "ring and scan pins on $column_layer"
@@ -52,7 +68,7 @@ verdict "settings hold the targets" $problems
 set problems {}
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
-expect {abs($die_width - 243.0) < 0.001 && abs($die_height - 97.2) < 0.001} "die is $die_width x $die_height um, not 243.0 x 97.2"
+expect {abs($die_width - $want_width) < 0.001 && abs($die_height - $want_height) < 0.001} "die is $die_width x $die_height um, not $outline"
 # The floorplan stage's report; an ECO database, which keeps the released floorplan, names the released one.
 set report_file $build_dir/reports/floorplan.txt
 if {[info exists ::env(FLOORPLAN_REPORT)]} {
@@ -65,8 +81,8 @@ if {[file exists $report_file]} {
 if {$start eq ""} {
   lappend problems "no starting utilization in $report_file"
 } else {
-  # adjacent steps of 2.16 um differ by about 2.4 points
-  expect {abs($start - 54.0) <= 1.5} "starting utilization $start% is not on the step nearest 54%"
+  # adjacent steps of 2.16 um differ by 2.4 points or more
+  expect {abs($start - $want_start) <= 1.5} "starting utilization $start% is not on the step nearest $want_start%"
 }
 set area 0.0
 foreach inst [$block getInsts] {
@@ -79,7 +95,7 @@ foreach inst [$block getInsts] {
 set placed [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 puts [format "utilization now %.1f%%, at start %s%%" $placed $start]
 expect {$placed < 75.0} [format "utilization %.1f%% leaves too little room for the clock tree and repair" $placed]
-verdict "outline 243.0 x 97.2 um near 54% starting utilization" $problems
+verdict "outline $outline near $want_start% starting utilization" $problems
 
 # macros
 set problems {}

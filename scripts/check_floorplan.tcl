@@ -120,6 +120,17 @@ foreach {unit fraction} $macro_groups {
   expect {abs($centre - $fraction) <= 0.08} [format "%s centred at %.0f%% of the width, planned %.0f%%" $unit [expr {100 * $centre}] [expr {100 * $fraction}]]
   expect {$left > $previous_right} "$unit is not east of the group before it"
   set previous_right $right
+
+  # The first two macros stand in opposite halves of the core, so the channel between their pin edges is measured in
+  # x alone.
+  set ordered [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members]
+  if {[llength $ordered] >= 2} {
+    set first [[lindex $ordered 0] getBBox]
+    set second [[lindex $ordered 1] getBBox]
+    set gap [um [expr {[$second xMin] - [$first xMax]}]]
+    puts [format "%s channel between its first two macros %.2f um" $unit $gap]
+    expect {$gap >= 12.0} [format "%s has a channel of %.2f um between its first two macros" $unit $gap]
+  }
 }
 foreach inst $macros {
   set name [$inst getName]

@@ -78,14 +78,19 @@ endif
 
 synth: $(BUILD_DIR)/1_synth.odb
 
-# own stages: name, script, input, output, other inputs
+# own stages: name, script, input, other inputs, and a second script that the derivative runs on the stage's output
 define stage
 $(KEYS)/$(1).key: $(BUILD_DIR)/$(3) FORCE | $(KEYS)
-	+@$(STAMP) $$@ flow/$(2) $(COMMON) $(BUILD_DIR)/$(3) $(4)
+	+@$(STAMP) $$@ flow/$(2) $(COMMON) $(BUILD_DIR)/$(3) $(4) $(5)
 
 $(BUILD_DIR)/$(1).odb: $(KEYS)/$(1).key | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/$(2) 2>&1 | tee $(LOGS)/$(1).log
+	$(if $(5),$(OPENROAD) $(5) 2>&1 | tee $(LOGS)/$(1)_$(notdir $(basename $(5))).log)
 endef
+
+# The derivative orders each strip's scan chain by clock leaf once the tree is built (doc/plan.rst, Compact
+# derivative).
+SCAN_ORDER := $(if $(VARIANT),flow/scan_order.tcl)
 
 $(eval $(call stage,2_1_floorplan,floorplan.tcl,1_synth.odb))
 $(eval $(call stage,2_2_macros,macros.tcl,2_1_floorplan.odb))
@@ -95,7 +100,7 @@ $(eval $(call stage,3_scan_swap,scan_swap.tcl,3_pdn.odb))
 $(eval $(call stage,4_global_place,global_place.tcl,3_scan_swap.odb,$(SDC)))
 $(eval $(call stage,4_scan_stitch,scan_stitch.tcl,4_global_place.odb))
 $(eval $(call stage,5_detail_place,detail_place.tcl,4_scan_stitch.odb,$(SDC)))
-$(eval $(call stage,6_1_clock_tree,cts.tcl,5_detail_place.odb,$(SDC)))
+$(eval $(call stage,6_1_clock_tree,cts.tcl,5_detail_place.odb,$(SDC),$(SCAN_ORDER)))
 $(eval $(call stage,6_cts,cts_repair.tcl,6_1_clock_tree.odb,$(SDC)))
 $(eval $(call stage,7_global_route,global_route.tcl,6_cts.odb,$(SDC)))
 $(eval $(call stage,8_detail_route,detail_route.tcl,7_global_route.odb))

@@ -233,3 +233,48 @@ Run R7's ECO database failed sign-off on one setup endpoint and on shorts under 
      - low
      - Not changed in release 1.1. The repair gives a released endpoint a delay cell only when its hold slack is below 0 ps at the repair (here ``addr_in[5]`` of the same SRAM, now +25.64 ps), so released endpoints that the ECO brings to between 0 and 5 ps stay there, while new paths are taken to 5 ps. Open for the next ECO: the same 5 ps for a released endpoint whose slack the ECO lowers, and a limit on the load that new registers add to a leaf rather than only their number.
      - The hold traces of R9 (runs/reports/r9-hold-trace-1.0.txt and r9-hold-trace-1.1.txt, written by runs/reports/hold_trace.tcl), and sign-off's ``slack`` at FF on R9's ECO database.
+
+Release 2.0: compact derivative
+-------------------------------
+
+The plan of the compact derivative (doc/plan.rst, Compact derivative) was reviewed before its first placement, on the plan, the flow's scripts and settings, the locked limits and the derivative's floorplanned database, by working strap positions, pin stacks, channels, taps, strips and densities through it. Row D1 was found while the plan was written, rows D2 to D6 by the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With 1.x's block-pin pitch of 10.8 um, copies stacked 90.72 um apart (8.4 pitches) put the second copy's M8 pins 4.32 um off the die's straps, so a die strap of one supply crosses a copy's strap of the other.
+     - high
+     - The block's M8 and M9 straps repeat at 10.08 um (``block_pin_pitch`` in flow/compact.tcl), nine pitches to a copy's height, and the die's grid for 2.0 takes that pitch.
+     - ``make compact-views check-pins`` (straps on one pitch through the column height, two abstracts stacked), and the strap positions in doc/integration.rst, Release 2.0.
+   * - D2
+     - The placer's uniform density with the flow's padding is 0.85 on the derivative's floorplan (0.68 in 1.x), so the planned 0.80 would be raised to 0.85 with GPL-0302, as 1.x's 0.66 was raised to 0.68.
+     - medium
+     - The density is derived from the rows left beside the halos and the padding, and set at or above the uniform density after runs K1 (0.86) and K2 (0.92) were compared at placement and global routing.
+     - Runs K1 and K2 (runs/compact.rst), with no GPL-0302 line in either placement log. The derivative places at 0.92.
+   * - D3
+     - doc/integration.rst gave the 1.x supply pitch of 10.8 um only. A die grid built from it at 10.8 um over a 2.0 copy shorts its second VSS strap (14.16 to 15.76 um) to the copy's second VDD strap (15.44 to 17.04 um), and two columns placed side by side at 226.8 um (22.5 pitches) sit half a pitch off one M9 grid.
+     - medium
+     - doc/integration.rst has a section for release 2.0 with the outline, the column pitch of 90.72 um, the strap pairs at 10.08 um with their first centers, and the rule that columns stand a whole number of 10.08 um pitches apart in x.
+     - doc/integration.rst, Release 2.0, against the supply rows of the 2.0 pin table.
+   * - D4
+     - The plan gave the macro the whole 3% of static drop, although the die's grid and bumps add to it.
+     - low
+     - As in 1.x, the limit of 3% covers the path from the die's bumps to the cells, the macro's own drop is measured with the supply fed over its M9 straps, and the integration notes give the die's grid what the macro leaves.
+     - Sign-off's drop figure on the derivative's routed database, and doc/integration.rst, Release 2.0.
+   * - D5
+     - The layout check compared each SRAM's pin edge only with SRAMs sharing its y range. The first two SRAMs of a group stand in opposite halves, so the 13 um channel was never measured, and any channel of 3.64 um or more passed.
+     - low
+     - The check measures the x gap between the first two SRAMs of each group, whatever their y, against 12 um.
+     - ``make check-layout`` prints 13.00 um for every group on 1.0's and the derivative's databases, and fails on a copy with one SRAM moved 2 um into its channel.
+   * - D6
+     - The plan's figures were wrong in places: 72,038 cells is the count with the synthesis buffers (69,515 without), the 86.4 um of rows fall into 17 scan strips counted from the die's edge, not 16, the tree and repair of 1.0 would add 6.2 points here (69.7%), and rows beside a macro get end caps as taps whatever their length.
+     - low
+     - The plan's text is corrected.
+     - doc/plan.rst, Compact derivative, against the synthesis cell report and the stitcher's chain listing.

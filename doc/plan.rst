@@ -384,14 +384,14 @@ The compact derivative ``icc-compact`` (release 2.0) is the block for the next v
 Netlist
 ~~~~~~~
 
-The derivative's netlist is the synthesis of the patched 1.1 source (``make eco-source``, then ``make eco-synth``): the settings of 1.0, but mapped by ABC's delay script at 420 ps. This is the netlist from which the ECO of release 1.1 took its changed cones. With 1.0's mapping script, each of the clamp's 12-bit comparisons was a ripple of ten MAJ cells that missed the period by 145 ps after placement (Release 1.1, Implementation as an ECO), and the derivative has no other netlist to fall back on. Against 1.0's netlist the delay script costs 201 um2, 2.4% of the standard cells: 72,038 cells and 8,493.2 um2 without the synthesis buffers (``build/eco/flow/reports/1_synth_cells.txt``), against 63,712 cells and 8,291.9 um2 (with the clamp's registers and cones included in the first figure).
+The derivative's netlist is the synthesis of the patched 1.1 source (``make eco-source``, then ``make eco-synth``): the settings of 1.0, but mapped by ABC's delay script at 420 ps. This is the netlist from which the ECO of release 1.1 took its changed cones. With 1.0's mapping script, each of the clamp's 12-bit comparisons was a ripple of ten MAJ cells that missed the period by 145 ps after placement (Release 1.1, Implementation as an ECO), and the derivative has no other netlist to fall back on. Against 1.0's netlist the delay script and the clamp together cost 201 um2, 2.4% of the standard cells: 69,515 cells and 8,493.2 um2 without the synthesis buffers (72,038 cells with them, ``build/eco/flow/reports/1_synth_cells.txt``), against 63,712 cells and 8,291.9 um2.
 
 Outline
 ~~~~~~~
 
 The outline keeps 5:2 and the step of 2.16 um of 1.x, which is whole rows and whole M4 tracks, at 42 steps high: a die of 226.8 by 90.72 um (20,575.3 um2, 12.9% under 23,620 um2) and, with the margin of 2.16 um, a core of 222.48 by 86.4 um (19,222.3 um2). The floorplan stage's report (``build/compact/flow/reports/floorplan.txt``) gives the areas to place from the synthesized 1.1 netlist: 8,493.3 um2 of standard cells after the synthesis buffers are removed, 558.9 um2 more for the 7,666 scan twins, and 3,160.1 um2 for the nine SRAMs, 12,212.3 um2 in all, which starts at 63.5% of the core. From 1.0's netlist (8,292, 552 and 3,160 um2) the same core would start at 62.4%: the clamp and the delay mapping add 1.1 points. The next step up, 232.2 by 92.88 um (21,567 um2, core 227.88 by 88.56 um), would start at 60.5%. The utilization at start and after routing is measured by the project's layout check (``scripts/check_floorplan.tcl``, ``make compact-checks``), which holds the outline and a starting utilization within 1.5 points of 63%; the routed figure and the runs that made it are in runs/compact.rst.
 
-Against 1.x, the free area between and beside the SRAMs (16,062 um2) holds 56% of cell area at the start, against 47% (8,844 of 19,009 um2). The placer's target density therefore rises in proportion, from 0.66 to 0.80.
+The rows left beside the SRAMs' halos, without taps and end caps, cover 14,203 um2, and the 9,052 um2 of standard cells and scan twins fill 63.7% of them (1.x: 51.7%). The placer counts each cell with the flow's padding of one site on either side, which gives a uniform density of 0.85 (1.x: 0.68). A target below that is raised to it with a warning (GPL-0302), as 1.x's setting of 0.66 was. The derivative places at 0.92. Against 0.86 (runs K1 and K2, runs/compact.rst), that put the cells of each cone closer together, with 7 ps more setup slack after global routing (+29.0 against +22.0 ps at SS) and 2% less wire, and neither run had any overflow.
 
 Floorplan
 ~~~~~~~~~
@@ -405,7 +405,7 @@ The floorplan is derived for the 86.4 um core, not scaled from 1.x. Each choice 
    * - Choice
      - Reason
    * - No two SRAMs share an x range. In each table stage's group of three, the SRAMs stand south, north, south (linearize, re-encode) or north, south, north (log encode), each flush with the core's south or north edge.
-     - Two SRAMs of 42.0 um stacked in one column of the 86.4 um core would leave 2.4 um between them, less than two 2.0 um halos: no row of cells and its routing could use it, and every pin between them would be cut off. One SRAM a column leaves 44.4 um of rows above or below it, and a row shorter than 14 um beside a macro would get no tap, so each SRAM sits flush with the core edge.
+     - Two SRAMs of 42.0 um stacked in one column of the 86.4 um core would leave 2.4 um between them, less than two 2.0 um halos: no row of cells and its routing could use it, and every pin between them would be cut off. One SRAM a column leaves 44.4 um of rows above or below it. Each SRAM sits flush with the core edge, so those rows form one block.
    * - The groups lie in pipeline order from west to east (linearize, log encode, re-encode), their centers at 10%, 50% and 85% of the core width, with the linearize group 14 um from the west core edge: group left edges at x = 16.1, 94.3 and 172.2 um, spans of 38.08 um, gaps of 40.1 and 39.8 um between the groups and 14.3 um east of the last.
      - The data flows with the video: video enters on the west, each table stage's SRAMs follow the units that feed them, and the output registers sit by the east edge. In 1.0's placement (run R9, ``5_detail_place.odb``) the cells spread evenly along the width, 3.7 to 5.8% of the cell area in every 10 um outside the groups, so groups at the same fractions of the width leave each region the share of logic it held. The 14 um keep the west pins' band free of SRAMs.
    * - In each group, the first SRAM is mirrored (MY) and faces east, the other two face west; the first two face a channel of 13 um.
@@ -416,10 +416,12 @@ The floorplan is derived for the 86.4 um core, not scaled from 1.x. Each choice 
      - Copies stacked in a column chain their ring and scan pins by abutment at the new height of 90.72 um; the x positions follow from the width alone, by the 1.x rule.
    * - The power grid of 1.x with one change: followpin rails on M1 and M2, M5 straps 0.12 um wide at 5.4 um, and the block's supply pins as M8 and M9 straps 1.6 um wide, VSS and VDD 0.4 um apart, whose pairs repeat at 10.08 um (1.x: 10.8 um) from the 2.0 um offset; M5 meets M8 through via stacks of at most eight rows.
      - Copies stacked in a column stand 90.72 um apart. That is nine pitches of 10.08 um but 8.4 pitches of 10.8 um, so at 10.8 um the M8 pins of the second copy in a column would sit 4.32 um off the die's straps, and a die strap would cross a copy's strap of the other supply. At 10.08 um the M8 straps keep one pitch through the column, and M9 takes the same pitch, so that the flow's one pitch setting serves both layers. Counted from the core's corner, the VSS straps stand at 2.0 um plus multiples of 10.08 um and the VDD straps 2.0 um above or east of them: nine M8 pairs and 22 M9 pairs. The die's grid for 2.0 therefore has a pitch of 10.08 um on M8 and M9, with its straps over the copies' straps. M6 stays free of power for the video bus over the SRAMs. The static drop must stay under 3% on each rail with 2.0 mW for each SRAM, which sign-off measures.
-   * - Signals on M1 to M7 (clock M4 to M7), supply on M8 and M9; scan chains stitched in strips of 5.4 um.
-     - As in 1.x. 86.4 um holds 16 strips.
+   * - Signals on M1 to M7 (clock M4 to M7), supply on M8 and M9, and scan chains stitched in strips of 5.4 um.
+     - As in 1.x. Strips are counted from the die's south edge, so the core's 86.4 um of rows fall into 17 strips, 15 of 5.4 um, a southern one of 3.24 um and a northern one of 2.16 um.
 
 Room for the clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1.0 started at 54.2% and routed at 59.6%: the tree, timing repair and 3,097 hold cells (315 um2) added 5.4 points. At 63.5% the same additions would route at about 69%. The placed and routed reports of the derivative's runs show whether hold cells cost area or congestion, and if they do, each strip's scan chain is ordered by placement and clock leaf within the same chain rules, in the derivative's settings alone (runs/compact.rst).
+1.0 started at 54.2% and routed at 59.6%. The tree, timing repair and 3,097 hold cells (315 um2) added 1,197 um2, which would be 6.2 points of this core (69.7%). In 1.0's routed database no scan link between two flip-flops on one clock leaf needed a hold cell, while 2,158 of the 4,459 links across leaves took 2,260 hold cells, 73% of all. The stitcher orders each strip by x alone, so a chain crosses from leaf to leaf at almost every step.
+
+The derivative therefore orders each strip's chain again once the tree is built (``flow/scan_order.tcl``, a second script of its tree stage). The flip-flops of a strip are put in groups by clock leaf, the groups follow each other in the order of their mean x along the strip's direction, and each group is in x order. A synchronizer's two stages stay together, and the first and last flip-flop of each chain keep their places. Each chain keeps its flip-flops, strips, ends and lockup latch, so the chain rules of 1.x hold, and the chain listing is written again in the new order. On the same placement, the links within one leaf rose from 3,230 to 5,420 of 7,658, and the hold repair after the tree inserted 2,014 hold cells (205 um2) in place of 2,827 (288 um2) (runs K2 and K3).

@@ -1,6 +1,4 @@
-# Settings of the compact derivative (release 2.0, sign-off configuration icc-compact), read after
-# flow/settings.tcl by flow/variant.tcl. Only what differs from 1.x stands here; doc/plan.rst, "Compact derivative",
-# gives the reason for each value.
+# compact derivative icc-compact, read after flow/settings.tcl
 
 # floorplan
 # 5:2 on the 2.16 um step, 42 steps high: a die of 226.8 x 90.72 um and a core of 222.48 x 86.4 um. The synthesized
@@ -15,6 +13,6 @@ set target_utilization 0.63
 set block_pin_pitch 10.08
 
 # placement
-# The free area between the SRAMs holds 56% of cell area at the start, against 47% in 1.x, so the placer's target
-# density rises in proportion from 0.66.
-set place_density 0.80
+# The uniform density with the flow's padding is 0.85 here, and a lower target is raised to it. At 0.92 the routed
+# estimate had 7 ps more setup slack and 2% less wire than at 0.86, with no overflow at either (runs K1 and K2).
+set place_density 0.92

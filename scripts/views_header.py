@@ -40,10 +40,10 @@ def main():
             result = subprocess.run([sys.executable, str(GDS_CHECKSUM), str(path)], capture_output=True, text=True)
             if result.returncode:
                 sys.exit(f"views_header: {result.stdout.strip()}")
-            manifest.append(f"dateless md5 {result.stdout.split()[0]}  {path.name}")
+            manifest.append(f"{'dateless md5':<14}{result.stdout.split()[0]}  {path.name}")
         else:
             sys.exit(f"views_header: no comment syntax for {path.name}")
-        manifest.append(f"md5           {hashlib.md5(path.read_bytes()).hexdigest()}  {path.name}")
+        manifest.append(f"{'md5':<14}{hashlib.md5(path.read_bytes()).hexdigest()}  {path.name}")
     (folder / "icc_release.txt").write_text("\n".join(manifest) + "\n")
     print(f"views_header: {len(views)} views in {folder} carry '{line}'")
 

@@ -187,6 +187,36 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - 1.0: 0; 1.1: router 0, stage checks passed, sign-off 0; deck 0 on 220 (1.0) and 226 (1.1) of 250 windows
      - 1.0 as R5; 1.1: 10,037
      - release-1-1-eco.rst
+   * - K1
+     - 17927d3, density 0.86
+     - compact derivative, trial: global routing and its repair
+     - +22.0
+     - 0
+     - +9.3
+     - 0
+     - not routed
+     - 9,959
+     - compact.rst
+   * - K2
+     - 17927d3, density 0.92
+     - compact derivative, trial: global routing and its repair
+     - +29.0
+     - 0
+     - +9.1
+     - 0
+     - not routed
+     - 9,948
+     - compact.rst
+   * - K3
+     - a1ad395, density 0.92
+     - compact derivative, trial with scan chains ordered by clock leaf: global routing and its repair
+     - +28.7
+     - 0
+     - +8.8
+     - 0
+     - not routed
+     - 9,862
+     - compact.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
 

@@ -193,9 +193,10 @@ endef
 # The derivative's GDS is written with the dates of its library and cell records at zero, so that its MD5 repeats
 # from run to run; scripts/gds_checksum.py gives the same dateless MD5 for any GDS.
 $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb
-	$(call stream,$(BUILD_DIR),$(if $(VARIANT),$@.dated,$@),$(LOGS))
-	$(if $(VARIANT),$(PYTHON) scripts/gds_checksum.py $@.dated --zero-dates $@ | tee $(LOGS)/final_gds_checksum.txt)
-	$(if $(VARIANT),rm $@.dated)
+	$(call stream,$(BUILD_DIR),$(if $(VARIANT),$(@:.gds=.dated.gds),$@),$(LOGS))
+	$(if $(VARIANT),$(PYTHON) scripts/gds_checksum.py $(@:.gds=.dated.gds) --zero-dates $@ \
+	  | tee $(LOGS)/final_gds_checksum.txt)
+	$(if $(VARIANT),rm $(@:.gds=.dated.gds))
 
 # the routed picture shows M4 and M5 alone, with the video bus between the SRAM groups and the pins of every edge,
 # in two sizes

@@ -252,7 +252,7 @@ The plan of the compact derivative (doc/plan.rst, Compact derivative) was review
      - With 1.x's block-pin pitch of 10.8 um, copies stacked 90.72 um apart (8.4 pitches) put the second copy's M8 pins 4.32 um off the die's straps, so a die strap of one supply crosses a copy's strap of the other.
      - high
      - The block's M8 and M9 straps repeat at 10.08 um (``block_pin_pitch`` in flow/compact.tcl), nine pitches to a copy's height, and the die's grid for 2.0 takes that pitch.
-     - ``make compact-views check-pins`` (straps on one pitch through the column height, two abstracts stacked), and the strap positions in doc/integration.rst, Release 2.0.
+     - ``make check-pins`` on the views of run R10: nine M8 and 22 M9 pairs on a 10.08 um pitch through the column height, two abstracts stacked. The strap positions are in doc/integration.rst, Release 2.0.
    * - D2
      - The placer's uniform density with the flow's padding is 0.85 on the derivative's floorplan (0.68 in 1.x), so the planned 0.80 would be raised to 0.85 with GPL-0302, as 1.x's 0.66 was raised to 0.68.
      - medium
@@ -262,17 +262,17 @@ The plan of the compact derivative (doc/plan.rst, Compact derivative) was review
      - doc/integration.rst gave the 1.x supply pitch of 10.8 um only. A die grid built from it at 10.8 um over a 2.0 copy shorts its second VSS strap (14.16 to 15.76 um) to the copy's second VDD strap (15.44 to 17.04 um), and two columns placed side by side at 226.8 um (22.5 pitches) sit half a pitch off one M9 grid.
      - medium
      - doc/integration.rst has a section for release 2.0 with the outline, the column pitch of 90.72 um, the strap pairs at 10.08 um with their first centers, and the rule that columns stand a whole number of 10.08 um pitches apart in x.
-     - doc/integration.rst, Release 2.0, against the supply rows of the 2.0 pin table.
+     - doc/integration.rst, Release 2.0, against the supply rows of run R10's pin table (``icc_pins.txt``): nine M8 and 22 M9 pairs at 10.08 um, first centers 4.16 and 6.16 um.
    * - D4
      - The plan gave the macro the whole 3% of static drop, although the die's grid and bumps add to it.
      - low
      - As in 1.x, the limit of 3% covers the path from the die's bumps to the cells, the macro's own drop is measured with the supply fed over its M9 straps, and the integration notes give the die's grid what the macro leaves.
-     - Sign-off's drop figure on the derivative's routed database, and doc/integration.rst, Release 2.0.
+     - Sign-off's drop in run R10, 0.86% of the 3%, and doc/integration.rst, Release 2.0, which leaves the die 2.14%.
    * - D5
      - The layout check compared each SRAM's pin edge only with SRAMs sharing its y range. The first two SRAMs of a group stand in opposite halves, so the 13 um channel was never measured, and any channel of 3.64 um or more passed.
      - low
      - The check measures the x gap between the first two SRAMs of each group, whatever their y, against 12 um.
-     - ``make check-layout`` prints 13.00 um for every group on 1.0's and the derivative's databases, and fails on a copy with one SRAM moved 2 um into its channel.
+     - ``make check-layout`` prints 13.00 um for every group on 1.0's database and on run R10's, and fails on a copy of K1's placed database with one SRAM moved 2 um into its channel (runs/reports/compact-channel-check.txt).
    * - D6
      - The plan's figures were wrong in places: 72,038 cells is the count with the synthesis buffers (69,515 without), the 86.4 um of rows fall into 17 scan strips counted from the die's edge, not 16, the tree and repair of 1.0 would add 6.2 points here (69.7%), and rows beside a macro get end caps as taps whatever their length.
      - low

@@ -281,3 +281,39 @@ commit c9d2c47.
 Each check was also seen to fail once on a doctored input, made from scratch copies of the views: a model with one delay table raised by 11 ps, an abstract with moved pins and an obstruction over a pin, a constraint writer that rounded its numbers, and an abstract slot widened into the core.
 
 Not run: timing of a column of models at the die, the models in any timer other than OpenSTA, the abstract in a die-level router, a comparison of the GDS with the abstract, and shift-mode timing models, which are not written.
+
+Release 2.0
+-----------
+
+Release 2.0 is the compact derivative ``icc-compact``, for the next video die with the same 24 copies. It has the function, ports, clocks, modes, constraints and latency of release 1.1, and is placed and routed anew on a smaller outline (doc/plan.rst, Compact derivative). ``make compact-views`` writes its views into build/compact/views from build/compact/flow/final.odb, with the same files and checks as above. Each text view starts with the line ``release 2.0, icc-compact, compact derivative of 1.1 on a 226.8 x 90.72 um outline``, as a comment in the file's own syntax, and ``icc_release.txt`` gives the same line with the MD5 of every view. The GDS has no room for such a line, so ``icc_release.txt`` also gives its MD5 with the dates of its records at zero (``scripts/gds_checksum.py``), which equals its plain MD5, since the GDS of 2.0 is written with zero dates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Release 2.0 against 1.x
+   * - Outline
+     - 226.8 by 90.72 um (20,575.3 um2), against 243.0 by 97.2 um (23,620 um2). The core keeps the margin of 2.16 um.
+   * - Column pitch
+     - Copies of a column stand 90.72 um apart, south edge on north edge, in R0, as in 1.x. A column of twelve is 1,088.64 um tall, against 1,166.4 um.
+   * - Pins
+     - The same layers, edges, pitch of 0.288 um and rules as in 1.x, at the new size. ``pix_clk`` is at y = 45.372 um (1.x: 48.588 um) with ``pix_rst_n`` above and ``ring_rst_n`` below, and the video pins run from 39.612 um (``s_axis_tdata[0]``, ``m_axis_tdata[0]``) to 51.420 um (``s_axis_tdata[35]``) on both edges. The ring's and the column's controls sit round ``ring_clk`` at x = 113.388 um (1.x: 121.5 um), and ``scan_in[0]`` to ``scan_in[6]`` at 16.188, 48.588, 80.988, 116.556, 145.788, 178.188 and 210.588 um, each southern pin at the x of its northern pin. ``icc_pins.txt`` gives every pin.
+   * - Supply grid
+     - The M8 and M9 strap pairs repeat at 10.08 um (1.x: 10.8 um), so that a column's height of 90.72 um is nine pitches and the M8 straps keep one pitch through the column. The first VSS strap is centered 4.16 um and the first VDD strap 6.16 um from the macro's origin, as in 1.x: nine pairs on M8 and 22 on M9. The die's M8 and M9 grid for 2.0 must have that pitch with its straps over the copies' straps, and the two columns must stand a whole number of 10.08 um pitches apart in x (226.8 um is 22.5 pitches, so two columns side by side need a gap of 5.04 um, or of that plus whole pitches, between them).
+   * - Placement and routing
+     - new. The SRAM groups, pins and grid follow the rules of 1.x at the new size, and the scan chains are ordered by clock leaf within each strip after the tree (doc/plan.rst, Compact derivative), so the chain order differs from 1.1's
+   * - Netlist, GDS, parasitics, timing models
+     - new, from the derivative's routed database. The GDS has zero dates in its library and cell records, so its MD5 is the same from run to run
+   * - Latency and throughput
+     - 46 clocks and one pixel per clock, as in 1.1
+   * - Register map, commit and resets
+     - as in 1.1
+   * - Margins inside the macro
+     - setup +22.6 ps at SS and hold +5.7 ps at FF on the flow's reports of run R10 (1.1: +4.6 and +0.06 ps). A flat timing of the die on the macro's netlist and parasitics can read hold inside it a few ps worse than the macro alone
+   * - Scan
+     - eight chains as in 1.x, chains 0 to 6 of 1,063 or 1,064 flip-flops on ``pix_clk`` and chain 7 of 220 on ``ring_clk``, each ending in its lockup latch. ``icc_scan_chains.txt`` of the 2.0 views gives the order, from which the die's patterns are generated
+   * - Static drop
+     - the limit of 3% covers the path from the die's bumps to the cells, as in 1.x. Sign-off measured the macro's own drop in run R10 at 0.86% (VDD) and 0.85% (VSS) at 23.5 mW (TT), which leaves 2.14% for the die's grid and bumps
+
+The views and checks of 2.0 ran on the routed database of run R10 (runs/compact.rst). ``make check-models`` passed at SS, TT and FF, 1,128 figures a corner, the worst difference 1.7 ps in arrival. ``make check-pins`` passed: the 39 video pairs at equal heights, the 20 southern pins meeting their twins in a stacked copy, ``pix_clk`` 0.012 um from the middle of the west edge, and the M8 and M9 straps on a 10.08 um pitch through a column. ``make check-link`` passed in both modes at SS and FF, with 98.7 ps of ring hold at FF. The same things as for 1.x were not run: timing of a column of models at the die, the abstract in a die-level router, and shift-mode timing models.

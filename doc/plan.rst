@@ -389,7 +389,7 @@ The derivative's netlist is the synthesis of the patched 1.1 source (``make eco-
 Outline
 ~~~~~~~
 
-The outline keeps 5:2 and the step of 2.16 um of 1.x, which is whole rows and whole M4 tracks, at 42 steps high: a die of 226.8 by 90.72 um (20,575.3 um2, 12.9% under 23,620 um2) and, with the margin of 2.16 um, a core of 222.48 by 86.4 um (19,222.3 um2). The floorplan stage's report (``build/compact/flow/reports/floorplan.txt``) gives the areas to place from the synthesized 1.1 netlist: 8,493.3 um2 of standard cells after the synthesis buffers are removed, 558.9 um2 more for the 7,666 scan twins, and 3,160.1 um2 for the nine SRAMs, 12,212.3 um2 in all, which starts at 63.5% of the core. From 1.0's netlist (8,292, 552 and 3,160 um2) the same core would start at 62.4%: the clamp and the delay mapping add 1.1 points. The next step up, 232.2 by 92.88 um (21,567 um2, core 227.88 by 88.56 um), would start at 60.5%. The utilization at start and after routing is measured by the project's layout check (``scripts/check_floorplan.tcl``, ``make compact-checks``), which holds the outline and a starting utilization within 1.5 points of 63%; the routed figure and the runs that made it are in runs/compact.rst.
+The outline keeps 5:2 and the step of 2.16 um of 1.x, which is whole rows and whole M4 tracks, at 42 steps high: a die of 226.8 by 90.72 um (20,575.3 um2, 12.9% under 23,620 um2) and, with the margin of 2.16 um, a core of 222.48 by 86.4 um (19,222.3 um2). The floorplan stage's report (``build/compact/flow/reports/floorplan.txt``) gives the areas to place from the synthesized 1.1 netlist: 8,493.3 um2 of standard cells after the synthesis buffers are removed, 558.9 um2 more for the 7,666 scan twins, and 3,160.1 um2 for the nine SRAMs, 12,212.3 um2 in all, which starts at 63.5% of the core. From 1.0's netlist (8,292, 552 and 3,160 um2) the same core would start at 62.4%: the clamp and the delay mapping add 1.1 points. The next step up, 232.2 by 92.88 um (21,567 um2, core 227.88 by 88.56 um), would start at 60.5%. The utilization at start and after routing is measured by the project's layout check (``scripts/check_floorplan.tcl``, ``make compact-checks``), which holds the outline and a starting utilization within 1.5 points of 63%; run R10 measured 63.5% at the start and 68.4% routed (runs/compact.rst).
 
 The rows left beside the SRAMs' halos, without taps and end caps, cover 14,203 um2, and the 9,052 um2 of standard cells and scan twins fill 63.7% of them (1.x: 51.7%). The placer counts each cell with the flow's padding of one site on either side, which gives a uniform density of 0.85 (1.x: 0.68). A target below that is raised to it with a warning (GPL-0302), as 1.x's setting of 0.66 was. The derivative places at 0.92. Against 0.86 (runs K1 and K2, runs/compact.rst), that put the cells of each cone closer together, with 7 ps more setup slack after global routing (+29.0 against +22.0 ps at SS) and 2% less wire, and neither run had any overflow.
 

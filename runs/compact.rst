@@ -25,7 +25,7 @@ Trials at placement and global routing
      - no
      - no
      - yes
-   * - Placed setup WNS / TNS (ps), failing endpoints
+   * - Placed setup WNS / TNS (ps), failing endpoints (K3 took over K2's placement)
      - -50.7 / -1,139, 57
      - -33.4 / -661, 35
      - -33.4 / -661, 35
@@ -59,9 +59,64 @@ Placement density. The placer's uniform density with the flow's padding of one s
 .. image:: images/compact-k1-placed.png
    :alt: run K1 placed at density 0.86, cells spread evenly over the core between nine staggered SRAMs
 
-.. image:: images/compact-k2-placed.png
+.. image:: images/compact-placed.png
    :alt: run K2 placed at density 0.92, cells closer together, some room left at the west edge and the north-east corner
 
 Scan order. The stitcher orders each 5.4 um strip of a chain by x alone, so a chain crosses from one clock leaf to another at almost every step. In 1.0's routed database no link within one leaf needed a hold cell, while 2,158 of the 4,459 links across leaves took 2,260 hold cells, 73% of the 3,097. K3 orders each strip's chain by clock leaf once the tree is built (``flow/scan_order.tcl``). On K2's placement it raised the links within one leaf from 3,230 to 5,420 of 7,658. After the tree, the repair found 2,069 endpoints short of hold in place of 3,081 and inserted 2,014 hold cells in place of 2,827. After global routing, K3 held 837 hold cells (85 um2) fewer than K2, half a point of the core, with the same setup slack within 0.3 ps and 1% less wire. The chains still flushed through one copy and two stacked copies on K1's tree with the new order (``tests/scan/run.sh``), and the layout check found every chain balanced and ending in its lockup latch.
 
 A wrong channel. The layout check compared each SRAM's pin edge only with SRAMs that share its y range, so the 13 um channel between the first two SRAMs of a group, which stand in opposite halves of the core, was never measured. The check now measures that channel in x. On a copy of K1's placed database with u_log's second SRAM moved 2 um west, it fails (runs/reports/compact-channel-check.txt).
+
+Run R10: the derivative from synthesis to sign-off
+--------------------------------------------------
+
+R10 was one ``make compact-signoff RECORD=1`` in a fresh clone of 8e7883c, with build/ in an empty folder outside the clone, an empty home folder, and an environment that held only PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT, PDK, LANG, HOME and TMPDIR, at the Makefile's pinned 8 threads (12 for the synthesis of the patched source). It ran from 02:42 to 05:44, with a trial and a CI run beside it for its first 40 minutes. Detailed routing took 83 minutes, from 15,578 violations after the first pass to none after the eighth.
+
+It stopped once. The derivative's GDS is streamed to a scratch file and then written with zero dates, and KLayout, which takes the format from the file's name, refused the scratch name ``final.gds.dated`` ("Cannot determine format from filename in Layout.write"). Commit bfeb48b names it ``final.dated.gds`` and changes nothing else. The clone was moved to bfeb48b and the same command resumed. No stage key had changed, so it went on at the GDS with every database up to ``final.odb`` as built at 8e7883c. R10 is therefore a run of two commits, and not the single-commit release run that release 2.0 needs.
+
+Result. SIGNOFF PASS at ``icc-compact``, 29 checks passed, with frozen, antenna, rebuilt, levels and record not applicable (runs/reports/r10-signoff.txt). Every own check passed: GDS, scan flush through one copy and two stacked copies, four-state, clock tree, Vt mix, layout, abutted link in both modes at SS and FF, models and pins (runs/reports/r10-checks.txt). ``--record`` added the 18 figures of ``icc-compact`` to runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R10
+     - Source
+   * - Setup slack, SS (``func``)
+     - +22.6 ps (flow +22.6 ps)
+     - sign-off, 9_eco_timing.txt
+   * - Hold slack, FF (``func``)
+     - +5.7 ps, an SRAM write enable (flow +5.7 ps in ``func`` and ``shift``)
+     - sign-off, 9_eco_timing.txt
+   * - ``pix_clk`` tree at SS, extracted
+     - 324.8 ps insertion, 65.8 ps skew
+     - ``make check-clock-tree``
+   * - Port skew at ``pix_clk``, SS; worst clock slew at TT
+     - 22.5 ps (limit 42.1 ps); 44.0 ps (limit 60 ps)
+     - sign-off
+   * - Static drop, power
+     - 0.86% (VDD) and 0.85% (VSS), 23.5 mW at TT
+     - sign-off
+   * - Utilization at start and routed
+     - 63.5%, 68.4%
+     - ``make check-layout``
+   * - Cells
+     - 72,038 at synthesis, 75,249 routed without taps, fill and SRAMs (9,862 um2), 2,291 of them hold cells (233.6 um2)
+     - sign-off, count_cells.tcl
+   * - SLVT share
+     - 4.6%
+     - ``make check-vt``
+   * - Scan chains
+     - seven of 1,063 or 1,064 flip-flops on ``pix_clk``, one of 220 on ``ring_clk``
+     - reports/scan_chains.txt
+   * - Ring link hold at FF
+     - 98.7 ps
+     - ``make check-link``
+   * - DRC windows
+     - 46 of the die's 230 in the sign-off run
+     - sign-off
+
+Stage by stage against K3. R10's placed, tree and scan-order databases are byte for byte K3's (``4_global_place.odb`` to ``6_1_clock_tree.odb``), although K3 ran with 4 threads and with other comments in its settings file, and its scan order report is the same. K3 took its placement over from K2, so R10 also repeats K2's placed database. Past the tree the databases differ in bytes, but not in any figure that was compared: 2,014 hold cells after the tree's repair, 2,291 after global routing, the same repair lines in both logs. K3 was not routed in detail.
+
+GDS. The plain MD5 of R10's ``final.gds`` is 7c9fabf48056efb2f776e18f4d2d4b53, equal to its dateless MD5, because the GDS is written with zero dates. A run that writes the same layout repeats it.
+
+Not done in R10: the timing reports of the global routing stage, which ``make compact-signoff`` does not ask for. The DRC seeds are recorded below.

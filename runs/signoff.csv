@@ -33,3 +33,21 @@ icc-clamp,synth_cells,72038
 icc-clamp,throughput_ppc,1
 icc-clamp,timed_endpoints,31738
 icc-clamp,wire_length_um,345290
+icc-compact,bench_latency_clocks,46
+icc-compact,bench_throughput_ppc,1
+icc-compact,cell_area_um2,9861.97
+icc-compact,core_area_um2,19222.3
+icc-compact,die_area_um2,20575.3
+icc-compact,excepted_endpoints,600
+icc-compact,exceptions,11
+icc-compact,hold_slack_ns,0.005707
+icc-compact,latency_clocks,46
+icc-compact,latency_spread_clocks,0
+icc-compact,max_delays_ns,0.84175
+icc-compact,period_ns,0.84175
+icc-compact,power_mw,23.5172
+icc-compact,setup_slack_ns,0.022592
+icc-compact,synth_cells,72038
+icc-compact,throughput_ppc,1
+icc-compact,timed_endpoints,31738
+icc-compact,wire_length_um,294382

@@ -119,4 +119,4 @@ Stage by stage against K3. R10's placed, tree and scan-order databases are byte 
 
 GDS. The plain MD5 of R10's ``final.gds`` is 7c9fabf48056efb2f776e18f4d2d4b53, equal to its dateless MD5, because the GDS is written with zero dates. A run that writes the same layout repeats it.
 
-Not done in R10: the timing reports of the global routing stage, which ``make compact-signoff`` does not ask for. The DRC seeds are recorded below.
+``make compact-signoff`` does not write the global routing stage's timing report, so it was written afterwards in R10's clone (``make VARIANT=compact build/compact/flow/reports/7_global_route_timing.txt``, 2 threads) and equals K3's line for line: +28.7 ps of setup at SS, +8.8 ps of hold at FF. The DRC seeds are recorded below.

@@ -410,7 +410,7 @@ The floorplan is derived for the 86.4 um core, not scaled from 1.x. Each choice 
      - The data flows with the video: video enters on the west, each table stage's SRAMs follow the units that feed them, and the output registers sit by the east edge. In 1.0's placement (run R9, ``5_detail_place.odb``) the cells spread evenly along the width, 3.7 to 5.8% of the cell area in every 10 um outside the groups, so groups at the same fractions of the width leave each region the share of logic it held. The 14 um keep the west pins' band free of SRAMs.
    * - In each group, the first SRAM is mirrored (MY) and faces east, the other two face west; the first two face a channel of 13 um.
      - fakeram7_256x32 has all its pins on its west edge on M4. The channel holds each SRAM's address, write and read registers and their hold buffers, about five buffers an input ('closing: tool traps', asap7).
-   * - Video inputs on the west edge, outputs on the east edge, on M4 at a pitch of six M4 tracks (0.288 um), each ``m_axis`` bit at the height of its ``s_axis`` bit; ``pix_clk`` at the middle of the west edge (45.36 um) with a reset on either side.
+   * - Video inputs on the west edge, outputs on the east edge, on M4 at a pitch of six M4 tracks (0.288 um), each ``m_axis`` bit at the height of its ``s_axis`` bit; ``pix_clk`` at the middle of the west edge (45.372 um) with a reset on either side.
      - As in 1.x. The 42 west pins take 11.8 um of the 90.72 um edge, from 39.6 to 51.4 um, so the stack fits the new height with 39 um to spare on either side, and copies placed side by side keep the bus straight.
    * - Ring in and ring clock, scan inputs and the column's scan controls on the north edge, ring out, ring clock out and scan outputs on the south edge, all on M5, each output at the x of its input; each pixel chain's ``scan_in`` over the seventh of the width that its chain stitches.
      - Copies stacked in a column chain their ring and scan pins by abutment at the new height of 90.72 um; the x positions follow from the width alone, by the 1.x rule.
@@ -422,6 +422,6 @@ The floorplan is derived for the 86.4 um core, not scaled from 1.x. Each choice 
 Room for the clock tree and repair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-1.0 started at 54.2% and routed at 59.6%. The tree, timing repair and 3,097 hold cells (315 um2) added 1,197 um2, which would be 6.2 points of this core (69.7%). In 1.0's routed database no scan link between two flip-flops on one clock leaf needed a hold cell, while 2,158 of the 4,459 links across leaves took 2,260 hold cells, 73% of all. The stitcher orders each strip by x alone, so a chain crosses from leaf to leaf at almost every step.
+1.0 started at 54.2% and routed at 59.6%. The tree, timing repair and 3,097 hold cells (315 um2) added 1,197 um2, which would be 6.2 points of this core (69.7%). In 1.0's routed database no scan link between two flip-flops on one clock leaf needed a hold cell, while 2,158 of the 4,459 links across leaves took 2,260 hold cells, 73% of all. The stitcher orders each strip by x alone, so a chain crosses from leaf to leaf at more than half of its steps.
 
-The derivative therefore orders each strip's chain again once the tree is built (``flow/scan_order.tcl``, a second script of its tree stage). The flip-flops of a strip are put in groups by clock leaf, the groups follow each other in the order of their mean x along the strip's direction, and each group is in x order. A synchronizer's two stages stay together, and the first and last flip-flop of each chain keep their places. Each chain keeps its flip-flops, strips, ends and lockup latch, so the chain rules of 1.x hold, and the chain listing is written again in the new order. On the same placement, the links within one leaf rose from 3,230 to 5,420 of 7,658, and the hold repair after the tree inserted 2,014 hold cells (205 um2) in place of 2,827 (288 um2) (runs K2 and K3).
+The derivative therefore orders each strip's chain again once the tree is built (``flow/scan_order.tcl``, a second script of its tree stage). The flip-flops of a strip are put in groups by clock leaf, the groups follow each other in the order of their mean x along the strip's direction, and each group is in x order. A synchronizer's two stages stay together, and the first and last flip-flop of each chain keep their places. Each chain keeps its flip-flops, strips, ends and lockup latch, so the chain rules of 1.x hold, and the chain listing is written again in the new order. On the same placement, the links within one leaf rose from 3,230 to 5,420 of 7,658, and the hold repair after the tree inserted 2,014 hold cells (205 um2) in place of 2,827 (288 um2). After global routing 2,291 hold cells (234 um2) stood in place of 3,128 (319 um2), with the same setup slack within 0.3 ps (runs K2 and K3), and run R10 routed at 68.4% against the 69.7% above.

@@ -120,3 +120,5 @@ Stage by stage against K3. R10's placed, tree and scan-order databases are byte 
 GDS. The plain MD5 of R10's ``final.gds`` is 7c9fabf48056efb2f776e18f4d2d4b53, equal to its dateless MD5, because the GDS is written with zero dates. A run that writes the same layout repeats it.
 
 ``make compact-signoff`` does not write the global routing stage's timing report, so it was written afterwards in R10's clone (``make VARIANT=compact build/compact/flow/reports/7_global_route_timing.txt``, 2 threads) and equals K3's line for line: +28.7 ps of setup at SS, +8.8 ps of hold at FF. The DRC seeds are recorded below.
+
+DRC windows. The deck draws 46 of the derivative's 230 windows in a run. Seeds 2 to 19, each in an output folder of its own in R10's clone with 2 threads and six side by side, all passed with no marker. Together with the sign-off run's draw they covered 207 of the 230 windows (runs/reports/r10-drc-windows.txt). The last six seeds added 3, 2, 1, 1, 1 and 1 new windows, so the count still grows, but slowly, and 23 windows have not been drawn.

@@ -1,7 +1,7 @@
 Compact derivative
 ==================
 
-The compact derivative ``icc-compact`` (release 2.0) places and routes the synthesized 1.1 netlist on a die of 226.8 by 90.72 um. Its floorplan was judged at placement and global routing by three trial runs, K1 to K3, each in a checkout of its own with a build folder of its own and 4 threads, two of them side by side. Only the derivative's settings file differed between them. Timing is at SS in ``func`` with scan flip-flops, clock gates, 5% OCV and the uncertainty of the limits, and hold also at FF, from the flow's own reports. Hold cells are the cells that the repair named ``hold*``, counted in the stage's database.
+The compact derivative ``icc-compact`` (release 2.0) places and routes the synthesized 1.1 netlist on a die of 226.8 by 90.72 um. Its floorplan was judged at placement and global routing by three trial runs, K1 to K3, each in a checkout of its own with a build folder of its own and 4 threads, two of them side by side. Only the derivative's settings file differed between them. Timing is at SS in ``func`` with scan flip-flops, clock gates, 5% OCV and the uncertainty of the limits, and hold also at FF, from the flow's own reports. Hold cells are the cells that the repair named ``hold*``, counted in the stage's database. The repair's own line (RSZ-0032, runs/reports/compact-tool-lines.txt) gives other numbers (2,189, 111 and 76 buffers after the tree), which were not traced to the database's count; the comparison here rests on the database.
 
 Trials at placement and global routing
 ---------------------------------------

@@ -139,15 +139,15 @@ Each domain has its own active-low reset, synchronized in its own domain by two 
      - Clears the pixel pipeline's valid and marker bits, the request handshake's pixel side, the commit state and the blanking counters. Sets every coefficient register, shadow and active (and staged, for the clamp bounds of release 1.1), to its reset value and ``blank_clocks`` to 65535. In release 1.1 it also clears re-encode's swap bits and the clamp's response. Table contents are kept.
    * - ``ring_rst_n``
      - 40 ns
-     - Clears the ring node: frame assembly, forwarding, status flags, the result copy and the request register. The pixel domain is not affected.
+     - Clears the ring node: frame assembly, forwarding, status flags, the fresh flag, the result copy and the request register. The pixel domain is not affected.
 
 40 ns is four ring clocks. That is long enough for the ring node to sample a pixel reset through its two-flop synchronizer, and far longer than the two pixel clocks that the pixel domain needs.
 
 The first pixel accepted after ``pix_rst_n`` rises is the one presented at the third rising edge of ``pix_clk`` that samples ``pix_rst_n`` high. Pixels presented earlier are dropped. ``m_axis_tvalid`` is low from the second rising edge of ``pix_clk`` after ``pix_rst_n`` is sampled low until the first accepted pixel leaves. A pixel reset in mid-frame ends the pipeline's contents: pixels inside the block are lost.
 
-While the pixel domain is in reset, the ring node refuses every frame that needs it (``WRITE``, ``READ``, ``COMMIT`` and ``CANCEL``) and sets ``RESET`` in its status. The ring node sees the reset state through its own two-flop synchronizer, so a frame that ends up to three ring clocks after ``pix_rst_n`` falls can still be sent to the pixel domain. If the ring node sees a pixel reset while a request is outstanding (request raised and its result not yet taken), it abandons the request, sets ``RESET`` and waits for the acknowledge to be low. The outcome of an abandoned request is unknown, and the host must repeat it. The ring keeps forwarding words through a pixel reset.
+While the pixel domain is in reset, the ring node refuses every frame that needs it (``WRITE``, ``READ``, ``COMMIT`` and ``CANCEL``) and sets ``RESET`` in its status. The ring node sees the reset state through its own two-flop synchronizer, so a frame that ends up to three ring clocks after ``pix_rst_n`` falls can still be sent to the pixel domain, and one that ends up to three ring clocks after ``pix_rst_n`` rises can still be refused with ``RESET``. If the ring node sees a pixel reset while a request is outstanding (request raised and its result not yet taken), it abandons the request, sets ``RESET`` and waits for the acknowledge to be low. The outcome of an abandoned request is unknown, and the host must repeat it. The ring keeps forwarding words through a pixel reset.
 
-After a ring reset, the node forwards nothing (``ring_out_valid`` low) until it has sampled ``ring_in_valid`` low once. A frame whose first words fell inside the reset is dropped whole, neither executed nor forwarded. The node also treats the handshake as busy until it has sampled the acknowledge low, so a request that the pixel domain was executing completes before a new one is loaded.
+A ring reset acts from the second rising edge of ``ring_clk`` that samples ``ring_rst_n`` low: from that edge on, no word is forwarded and no frame executed. A request raised before that edge is still carried out in the pixel domain, but its outcome is lost, and the host must repeat it. After a ring reset, the node forwards nothing (``ring_out_valid`` low) until it has sampled ``ring_in_valid`` low once. After ``ring_rst_n`` rises, the idle word that ends the wait must be sampled at or after the third rising edge that samples ``ring_rst_n`` high. A frame whose first words fell inside the reset is dropped whole, neither executed nor forwarded. The node also treats the handshake as busy until it has sampled the acknowledge low, so a request that the pixel domain was executing completes before a new one is loaded.
 
 After a pixel reset, the pixel side of the handshake waits for the request to be low before it accepts a new request, so a request raised before the reset is never executed after it.
 
@@ -241,9 +241,9 @@ A node collects each run in an assembly register and executes a frame when it sa
      - ``CLEAR``
      - Clears the status flags.
 
-Any other command code sets ``ADDRESS``. ``WRITE``, ``READ``, ``COMMIT`` and ``CANCEL`` need the pixel domain, and the node passes them on through its request register. Such a frame is refused, with a flag, when the pixel domain is in reset (``RESET``) or when the request register is still busy with an earlier frame (``BUSY``). The request takes at most seven ring clocks from execution to idle, so frames every nine ring clocks are never refused as busy.
+Any other command code sets ``ADDRESS``. ``WRITE``, ``READ``, ``COMMIT`` and ``CANCEL`` need the pixel domain, and the node passes them on through its request register. Such a frame is refused, with a flag, when the pixel domain is in reset (``RESET``) or when the request register is still busy with an earlier frame (``BUSY``). A frame refused for both reasons sets ``RESET`` alone. The request takes at most seven ring clocks from execution to idle, so frames every nine ring clocks are never refused as busy.
 
-``FETCH`` is answered as the frame passes. When the node samples the command word of a ``FETCH`` frame that has hop count 0, it takes a snapshot of its fresh flag, status and result copy, and replaces words 2 to 7 as it forwards them:
+``FETCH`` is answered as the frame passes. When the node samples the command word 0x05 of a run that has hop count 0, it takes a snapshot of its fresh flag, status and result copy, and replaces words 2 to 7 as it forwards them:
 
 .. list-table::
    :header-rows: 1
@@ -258,7 +258,7 @@ Any other command code sets ``ADDRESS``. ``WRITE``, ``READ``, ``COMMIT`` and ``C
    * - 4 to 7
      - the result copy, most significant byte first
 
-When the ``FETCH`` frame is executed, the fresh flag is cleared unless a new result arrived after the snapshot. A ``FETCH`` with hop count 255 is forwarded unchanged and does nothing. A ``READ`` and its ``FETCH`` are two frames, and the host may place other frames between them. The result copy holds the last successful ``READ``, whatever writes came after it. A ``READ`` that is refused, at the node or in the pixel domain, leaves the result copy and the fresh flag as they were.
+The node learns a run's length only at its end. Words 2 to 7 of such a run are replaced whatever its length, and only an executed ``FETCH`` frame clears the fresh flag. When the ``FETCH`` frame is executed, the fresh flag is cleared unless a successful ``READ`` filled the result copy after the snapshot. A ``FETCH`` with hop count 255 is forwarded unchanged and does nothing. A ``READ`` and its ``FETCH`` are two frames, and the host may place other frames between them. A successful ``READ`` fills the result copy four ring clocks after it is executed, and a snapshot taken at that edge or later holds it, so a ``FETCH`` returns the ``READ``'s result when at least three idle words lie between the two frames. A ``FETCH`` that comes sooner returns the earlier result copy and fresh flag. The result copy holds the last successful ``READ``, whatever writes came after it. A ``READ`` that is refused, at the node or in the pixel domain, leaves the result copy and the fresh flag as they were.
 
 Status register
 ~~~~~~~~~~~~~~~
@@ -283,7 +283,7 @@ Each flag is set by a refusal and stays set until a ``CLEAR`` frame or a ring re
      - A frame needing the pixel domain is refused during a pixel reset, or an outstanding request is abandoned by one.
    * - 3
      - ``BUSY``
-     - A frame needing the pixel domain is refused while the request register is busy.
+     - A frame needing the pixel domain is refused while the request register is busy and the pixel domain is not in reset.
    * - 4
      - ``LENGTH``
      - A run addressed to the node has a length other than eight.
@@ -396,7 +396,7 @@ The clamp bounds (release 1.1) act in re-encode's output register, four clocks a
 Tables and blanking
 ~~~~~~~~~~~~~~~~~~~
 
-The nine tables are single-port SRAMs. A table stage (linearize, log encode or re-encode) executes a table ``WRITE`` or ``READ`` only in vertical blanking, which it decides for itself from the pixels that reach its SRAM address register. It counts the clocks since the last valid pixel there, up to 65535. The stage is in blanking in a clock when no valid pixel is at its address register and the count is at least ``BLANK_CLOCKS``. A valid pixel ends blanking at once.
+The nine tables are single-port SRAMs. A table stage (linearize, log encode or re-encode) executes a table ``WRITE`` or ``READ`` only in vertical blanking, which it decides for itself from the pixels that reach its SRAM address register. It counts the clocks without a valid pixel there. The count is 0 in the first clock without a valid pixel there and grows by one in each further such clock, up to 65535. The stage is in blanking in a clock when no valid pixel is at its address register and the count is at least ``BLANK_CLOCKS``. A valid pixel ends blanking at once.
 
 After a pixel reset the count is 0 and ``BLANK_CLOCKS`` is 65535, so a stage is not in blanking until 65535 clocks without a valid pixel have passed (55 us). This keeps a table from being written in the active picture when a reset ends in a horizontal gap. An input with no source becomes writable after that time, or sooner once ``BLANK_CLOCKS`` is written.
 

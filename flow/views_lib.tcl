@@ -94,6 +94,49 @@ append arc "        related_pin : \"ring_clk\";\n        timing_sense : positive
 append arc "$tables      }\n    }\n"
 set text [string replace $text {*}$span "\n$arc"]
 
+# input checks with the sign-off derates
+# The model writer sets the derates aside, so its setup and hold values are those of an analysis without on-chip
+# variation. A die's derates cannot restore them: -cell_delay leaves check arcs alone, and the check value is negative
+# where the insertion exceeds the data path. Each input check is therefore moved by the port's slack without derates
+# less its slack with the derates of the constraints (late data and early clock for setup, early data and late clock
+# for hold), measured on the netlist for each launching transition and capturing clock. Here the derates are still
+# set; the slacks without them are taken further down.
+proc input_slacks {} {
+  global clock_ports constant_inputs
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set found {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $clock_ports $name] || $name in $constant_inputs} {
+      continue
+    }
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000 \
+          -endpoint_path_count 1] {
+          if {[$end target_clk] eq "NULL" || [$end target_clk] eq ""} {
+            continue
+          }
+          set key [list $name [get_name [$end target_clk]] $rf $side]
+          set slack [sta::time_sta_ui [$end slack]]
+          dict set found $key [expr {[dict exists $found $key] ? min([dict get $found $key], $slack) : $slack}]
+        }
+      }
+    }
+  }
+  return $found
+}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_ports [get_full_name $source] [get_name $clock]
+  }
+}
+# held by case analysis in the functional mode that the models are written in
+set constant_inputs {scan_en test_mode}
+set derated_slacks [input_slacks]
+
 # The rest is measured as the model writer sees the design, without derates and port loads.
 unset_timing_derate
 set_load 0 [all_outputs]
@@ -130,13 +173,6 @@ close $channel
 set channel [open $latency_file w]
 puts $channel [join [concat $kept $lines] \n]
 close $channel
-
-set clock_ports {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_ports [get_full_name $source] [get_name $clock]
-  }
-}
 
 # arrivals by launching clock edge
 proc clocked_arrivals {port} {
@@ -248,6 +284,51 @@ foreach port $reset_inputs {
   }
   set text [string replace $text {*}$span [string map [list $group $fixed] $block]]
 }
+
+# Each input check now takes the derates: the value moves by the slack without them less the slack with them.
+set underated_slacks [input_slacks]
+set moved 0
+set largest {setup {0.0 -} hold {0.0 -}}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {[dict exists $clock_ports $name] || $name in $constant_inputs} {
+    continue
+  }
+  set span [pin_span $text $name]
+  set block [string range $text {*}$span]
+  set groups [timing_groups $block]
+  if {![llength $groups]} {
+    error "$name has no check in the model"
+  }
+  foreach group $groups {
+    set type [group_attribute $group timing_type]
+    if {![regexp {^(setup|hold)_rising$} $type -> check]} {
+      error "$name has an arc of type $type"
+    }
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set clock [dict get $clock_ports [group_attribute $group related_pin]]
+    set fixed $group
+    foreach rf {rise fall} {
+      set key [list $name $clock $rf $side]
+      if {![dict exists $derated_slacks $key] || ![dict exists $underated_slacks $key]} {
+        error "$name has no $rf $check path to a register on $clock"
+      }
+      set delta [expr {[dict get $underated_slacks $key] - [dict get $derated_slacks $key]}]
+      if {$delta < 0.0} {
+        error [format "%s %s %s on %s: the derates add %.1f ps of slack" $name $rf $check $clock [expr {-$delta}]]
+      }
+      if {$delta > [lindex [dict get $largest $check] 0]} {
+        dict set largest $check [list $delta "$name $rf"]
+      }
+      set fixed [shift_table $fixed ${rf}_constraint $delta]
+    }
+    set block [string map [list $group $fixed] $block]
+    incr moved
+  }
+  set text [string replace $text {*}$span $block]
+}
+puts [format "input checks with derates: %d arcs, setup moved up to %.1f ps (%s), hold up to %.1f ps (%s)" $moved \
+  {*}[dict get $largest setup] {*}[dict get $largest hold]]
 
 # output slews
 # The model writer takes each output slew from the driving cell's table at a lumped load, which came out 11 ps low on

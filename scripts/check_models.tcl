@@ -90,8 +90,8 @@ if {[info exists ::env(CHECK_SIDE)]} {
   read_sdc constraints/icc_views.sdc
   set_propagated_clock [all_clocks]
 
-  # The models are written without derates, which a check arc could not carry, so both sides are timed without them.
-  unset_timing_derate
+  # Both sides keep the derates of the constraints, as sign-off times the netlist. On the model side they scale the
+  # delay arcs, as a die's derates do, and leave the check arcs, whose values carry the derates already.
 
   # Asking for a pin's arrival before the first timing update crashes OpenSTA, so the worst slacks come first.
   report_worst_slack -max

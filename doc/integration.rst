@@ -177,7 +177,7 @@ The 24 inputs stay aligned at the crosspoint when every input reaches its copy o
 Timing models
 -------------
 
-The models are written with the functional mode's constraints, without derates and without a driving cell on the inputs, since the writer would count the driving cell into every arc. A model holds the following for each kind of port.
+The models are written with the functional mode's constraints and without a driving cell on the inputs, since the writer would count the driving cell into every arc. The delay arcs (insertion, clock-to-output and ``ring_clk_out``) are written without derates, and the die's own derates scale them. The input setup and hold values are check values, which a die's ``-cell_delay`` derates do not touch, so they carry the macro's derates of the sign-off constraints (5% on cells and nets, 10% on the SRAM): setup with late data and early clock, hold with early data and late clock. A model holds the following for each kind of port.
 
 .. list-table::
    :header-rows: 1
@@ -188,9 +188,9 @@ The models are written with the functional mode's constraints, without derates a
    * - ``pix_clk``, ``ring_clk``
      - capacitance, and the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs
    * - data inputs
-     - ``setup_rising`` and ``hold_rising`` checks against the clock pin, scalar values for an ideal edge at the input
+     - ``setup_rising`` and ``hold_rising`` checks against the clock pin, scalar values for an ideal edge at the input, with the macro's derates
    * - ``pix_rst_n``, ``ring_rst_n``
-     - a setup check only, since each enters a synchronizer and the constraints bound it with ``set_max_delay -ignore_clock_latency`` and no hold
+     - a setup check only, with the macro's derates, since each enters a synchronizer and the constraints bound it with ``set_max_delay -ignore_clock_latency`` and no hold
    * - clocked outputs
      - a late and an early arc from the clock pin (``rising_edge``, or ``falling_edge`` for the lockup latches at ``scan_out``), with delay and transition tables against the total load on the pin
    * - ``ring_clk_out``
@@ -200,11 +200,11 @@ The models are written with the functional mode's constraints, without derates a
 
 The model writer gives each output only its late clock-to-output delay, which a die would also use for hold. Every clocked arc therefore has a copy whose delays are lower by the difference between the early and the late arrival (up to 19.7 ps at SS, 13.6 ps at TT and 10.3 ps at FF in run R5). The copy differs from the late arc only by ``sdf_cond : "early"``, because OpenSTA merges two arcs of the same pins, type and conditions into the first one's tables. OpenSTA keeps both arcs and takes the early one for hold and the late one for setup. A timer that ignores an arc with an ``sdf_cond`` and no ``when``, or merges it with the other arc, reads hold at the die's receivers optimistic by up to that difference, so the die team must confirm how its timer treats such a pair.
 
-The writer also takes each output's slew from its driving cell at a lumped load, which misses the resistance of the port's wire and came out up to 11 ps low on the longest video nets of run R3. The transition tables are measured again on the netlist at every load of the table. The writer subtracts the capturing register's clock latency from the resets' setup values, although their bound ignores clock latency, so these values are written again from the netlist.
+The writer also takes each output's slew from its driving cell at a lumped load, which misses the resistance of the port's wire and came out up to 11 ps low on the longest video nets of run R3. The transition tables are measured again on the netlist at every load of the table. The writer subtracts the capturing register's clock latency from the resets' setup values, although their bound ignores clock latency, so these values are written again from the netlist. The writer also sets the derates aside, so every input check is then moved by the port's slack without derates less its slack with them, measured on the netlist for each edge of the input and each capturing clock. On 1.0's database that moved setup by up to 30.2 ps and hold by up to 28.5 ps at SS (22.4 and 21.2 ps at TT, 18.2 and 17.3 ps at FF), the most at ``s_axis_tvalid`` for setup and ``s_axis_tlast`` for hold.
 
 The setup and hold values do not depend on the input slew, and the insertion and clock-to-output delays assume an ideal edge at the clock pin. A slow edge from the die adds delay inside the macro that the models do not show. The SRAM has only a typical model, which serves every corner, so any timing through it inside the macro is an estimate. Each model's library comment says so. No port arc passes through an SRAM.
 
-``make check-models`` compares every port of each model with timing of the full netlist on the extracted parasitics at the model's corner. Input setup and hold, output early and late arrival, and output slew at the largest and the smallest value are compared for the rising and the falling edge of every port, with both sides constrained alike. Every difference must stay within 10 ps, and a figure that one side has and the other lacks fails. The check also requires the early and late arcs, the setup and hold checks, the clock pins' capacitance and insertion arcs, and the estimate note.
+``make check-models`` compares every port of each model with timing of the full netlist on the extracted parasitics at the model's corner. Input setup and hold, output early and late arrival, and output slew at the largest and the smallest value are compared for the rising and the falling edge of every port, with both sides constrained alike by the functional constraints, derates included, as sign-off times the netlist. On the model side the derates scale the delay arcs and leave the check arcs. Every difference must stay within 10 ps, and a figure that one side has and the other lacks fails. The check also requires the early and late arcs, the setup and hold checks, the clock pins' capacitance and insertion arcs, and the estimate note.
 
 Port constraints
 ----------------
@@ -235,7 +235,10 @@ and checks as above. For the die the following changes and stays.
        result, and the nets that were routed again
    * - Timing models
      - written again from the ECO database. ``m_axis_tdata`` keeps its registers and their clock branch, so its
-       clock-to-output moves only with the routing of its nets
+       clock-to-output moves only with the routing of its nets. In run R12, with the scripts of 97fac90, the input
+       checks moved by up to 34.6 ps (setup, ``s_axis_tvalid``) and 28.3 ps (hold, ``s_axis_tlast``) at SS for the
+       derates, and ``make check-models`` passed at SS, TT and FF with both sides timed with them, the worst
+       differences 1.4 ps in arrival, 0.2 ps in required time and 0.5 ps in slew
    * - Latency and throughput
      - 46 clocks and one pixel per clock, as before
    * - Margins inside the macro
@@ -262,8 +265,10 @@ and checks as above. For the die the following changes and stays.
 What was run
 ------------
 
-The views and checks ran on the routed database of run R5 (243.0 by 97.2 um), the release run, with the scripts of
-commit c9d2c47.
+The views and checks of 1.0 ran on its routed database (243.0 by 97.2 um) as run R12 rebuilt it from a clean clone of
+9ce8ede: its GDS equals that of R9, the release run of 1.1, with the dates at zero, and so the layout of R5. They ran
+with the scripts of commit 97fac90, whose models carry the sign-off derates in their input checks
+(runs/models-derates.rst).
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +277,9 @@ commit c9d2c47.
    * - Step
      - Result
    * - ``make views``
-     - All views written in about 10 minutes with 4 threads. Both constraint files read back equal to their source. Every video path holds 46 registers.
+     - All views written in 16 minutes with 4 threads, with other runs beside it. Both constraint files read back equal to their source. Every video path holds 46 registers. The input checks moved by up to 30.2 ps (setup) and 28.5 ps (hold) at SS for the derates.
    * - ``make check-models``
-     - PASS at SS, TT and FF, 1,128 figures a corner. The worst differences were 1.4 ps in arrival, 0.2 ps in required time and 0.5 ps in slew.
+     - PASS at SS, TT and FF, 1,128 figures a corner, both sides timed with the derates. The worst differences were 1.4 ps in arrival, 0.2 ps in required time and 0.5 ps in slew. The same check failed on the models that 9ce8ede wrote from the same database, whose input checks had no derates, with 664 problems, all required times at data inputs, up to 30.2 ps at SS.
    * - ``make check-pins``
      - PASS. The 39 video pairs are at equal heights, the 20 southern pins meet their twins in a stacked copy, ``pix_clk`` is 0.012 um from the middle of the west edge, and the M8 and M9 straps keep a 10.8 um pitch through a column.
 
@@ -310,10 +315,10 @@ Release 2.0 is the compact derivative ``icc-compact``, for the next video die wi
    * - Register map, commit and resets
      - as in 1.1
    * - Margins inside the macro
-     - setup +22.6 ps at SS and hold +5.7 ps at FF on the flow's reports of run R10 (1.1: +4.6 and +0.06 ps). A flat timing of the die on the macro's netlist and parasitics can read hold inside it a few ps worse than the macro alone
+     - setup +22.6 ps at SS and hold +5.7 ps at FF on the flow's reports of runs R10 and R11 (1.1: +4.6 and +0.06 ps). A flat timing of the die on the macro's netlist and parasitics can read hold inside it a few ps worse than the macro alone
    * - Scan
      - eight chains as in 1.x, chains 0 to 6 of 1,063 or 1,064 flip-flops on ``pix_clk`` and chain 7 of 220 on ``ring_clk``, each ending in its lockup latch. ``icc_scan_chains.txt`` of the 2.0 views gives the order, from which the die's patterns are generated
    * - Static drop
-     - the limit of 3% covers the path from the die's bumps to the cells, as in 1.x. Sign-off measured the macro's own drop in run R10 at 0.86% (VDD) and 0.85% (VSS) at 23.5 mW (TT), which leaves 2.14% for the die's grid and bumps
+     - the limit of 3% covers the path from the die's bumps to the cells, as in 1.x. Sign-off measured the macro's own drop in runs R10 and R11 at 0.86% (VDD) and 0.85% (VSS) at 23.5 mW (TT), which leaves 2.14% for the die's grid and bumps
 
-The views and checks of 2.0 ran on the routed database of run R10 (runs/compact.rst). ``make check-models`` passed at SS, TT and FF, 1,128 figures a corner, the worst difference 1.7 ps in arrival. ``make check-pins`` passed: the 39 video pairs at equal heights, the 20 southern pins meeting their twins in a stacked copy, ``pix_clk`` 0.012 um from the middle of the west edge, and the M8 and M9 straps on a 10.08 um pitch through a column. ``make check-link`` passed in both modes at SS and FF, with 98.7 ps of ring hold at FF. The same things as for 1.x were not run: timing of a column of models at the die, the abstract in a die-level router, and shift-mode timing models.
+The views and checks of 2.0 ran on the routed database of run R11, the release run (runs/compact.rst), with the scripts of commit 97fac90, in run R13 (runs/models-derates.rst). The input checks moved by up to 26.0 ps (setup) and 23.5 ps (hold) at SS for the derates. ``make check-models`` passed at SS, TT and FF, 1,128 figures a corner, both sides timed with the derates, the worst differences 1.7 ps in arrival, 0.2 ps in required time and 0.5 ps in slew. ``make check-pins`` passed: the 39 video pairs at equal heights, the 20 southern pins meeting their twins in a stacked copy, ``pix_clk`` 0.012 um from the middle of the west edge, and the M8 and M9 straps on a 10.08 um pitch through a column. ``make check-link`` passed in both modes at SS and FF, with 98.7 ps of ring hold at FF. The same things as for 1.x were not run: timing of a column of models at the die, the abstract in a die-level router, and shift-mode timing models.

@@ -227,16 +227,46 @@ Each row is a run of the flow that decided something. Setup slack is at the slow
      - router 0; deck 0 on 46 of 230 windows, seeds in compact.rst
      - 9,862
      - compact.rst
+   * - R11
+     - 9ce8ede
+     - release run of 2.0: one ``make compact-signoff RECORD=1`` from an empty folder, synthesis to GDS and sign-off (PASS), GDS equal to R10's
+     - +22.6
+     - 0
+     - +5.7
+     - 0
+     - router 0; deck 0 on 46 of 230 windows, 207 with R10's seeds
+     - 9,862
+     - compact.rst
+   * - R12
+     - 9ce8ede to the routed databases, 97fac90 for the views, checks and sign-off
+     - 1.0 and 1.1 rebuilt from an empty folder (GDS equal to R9's), then their views with derated input checks, own checks and sign-off
+     - 1.0: +9.0; 1.1: +4.6
+     - 0
+     - 1.0: +3.6; 1.1: +0.06
+     - 0
+     - as R9
+     - as R9
+     - models-derates.rst
+   * - R13
+     - 97fac90 on R11's database
+     - 2.0: views with derated input checks, own checks and sign-off again
+     - +22.6
+     - 0
+     - +5.7
+     - 0
+     - as R11
+     - 9,862
+     - models-derates.rst
 
 P1 and P2 ran on snapshots of the RTL taken while the units were still being written, with ``HUE_VECTORS`` at 6. Unit timing before placement is recorded in synthesis-timing.rst.
 
 The pictures in images/ are made by ``scripts/layout_image.tcl``: placed.png from the placed database of run P3, and
 routed.png with its larger copy routed_large.png (``make final``, build/flow/routed.png) from the routed database of
 run R5, with the M4 and M5 wires alone. eco.png shows the ECO database of run R9 with the cells that the
-ECO added highlighted (``make eco``, build/eco/flow/routed.png). compact.png is the routed database of run R10
+ECO added highlighted (``make eco``, build/eco/flow/routed.png). compact.png is the routed database of run R10, whose GDS run R11 repeated
 (``make compact``, build/compact/flow/routed.png), compact-placed.png the placed database of run K2, which K3 took over
 and R10 repeated byte for byte, and compact-k1-placed.png that of run K1. runs/signoff.csv holds the figures that ``signoff
 run --record`` wrote in run R9 for ``icc`` and ``icc-clamp`` (R5's and R8's were the same) and in run R10 for
-``icc-compact``, and reports/ holds
+``icc-compact`` (R11 wrote the same), and reports/ holds
 excerpts of the runs' sign-off, routed timing, clock tree and own checks, with hold_trace.tcl, which wrote the hold
 paths of reports/r9-hold-trace-1.0.txt and r9-hold-trace-1.1.txt.

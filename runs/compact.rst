@@ -122,3 +122,23 @@ GDS. The plain MD5 of R10's ``final.gds`` is 7c9fabf48056efb2f776e18f4d2d4b53, e
 ``make compact-signoff`` does not write the global routing stage's timing report, so it was written afterwards in R10's clone (``make VARIANT=compact build/compact/flow/reports/7_global_route_timing.txt``, 2 threads) and equals K3's line for line: +28.7 ps of setup at SS, +8.8 ps of hold at FF. The DRC seeds are recorded below.
 
 DRC windows. The deck draws 46 of the derivative's 230 windows in a run. Seeds 2 to 19, each in an output folder of its own in R10's clone with 2 threads and six side by side, all passed with no marker. Together with the sign-off run's draw they covered 207 of the 230 windows (runs/reports/r10-drc-windows.txt). The last six seeds added 3, 2, 1, 1, 1 and 1 new windows, so the count still grows, but slowly, and 23 windows have not been drawn.
+
+
+Run R11: the release run of 2.0
+-------------------------------
+
+R11 is the release run of 2.0: one ``make compact-signoff RECORD=1`` in a fresh clone of 9ce8ede, with build/ in an empty folder outside the clone, an empty home folder and the environment of R10 (PATH, FLOW_HOME, PYTHON_EXE, PDK_ROOT, PDK, LANG, HOME and TMPDIR alone), at the Makefile's pinned 8 threads (12 for the synthesis of the patched source). It ran without a stop from 13:27 to 17:00, 3 hours 33 minutes, with the rebuild of 1.0 at 8 threads (2 hours 36 minutes to its GDS) and then the start of 1.1's ECO beside it (runs/models-derates.rst), on a machine of the same kind as R10's but not the same one. Detailed routing took 95 minutes at a peak of 20.5 GB.
+
+Result. SIGNOFF PASS at ``icc-compact``, 29 checks passed, with frozen, antenna, rebuilt, levels and record not applicable, and every own check passed (runs/reports/r11-release.txt). ``--record`` wrote the 18 figures of ``icc-compact`` into runs/signoff.csv, which they left unchanged: each equals R10's.
+
+Against R10. The machine of R10 and its build folder are gone, so the databases could not be compared byte for byte. What was compared is equal in every case:
+
+- The GDS: R11's ``final.gds`` has the plain MD5 7c9fabf48056efb2f776e18f4d2d4b53, R10's. Its dates are zero, so the two files are the same layout byte for byte.
+- The tools' own lines (runs/reports/compact-tool-lines.txt): 2,069 endpoints short of hold and 76 hold buffers in the repair after the tree, 401,634 um of global routing, and 15,578, 1,738, 1,295, 45, 5, 4, 4 and 0 violations after the eight passes of detailed routing.
+- The flow's timing reports: setup +22.6 ps at SS and hold +5.7 ps at FF in ``func`` (+5.7 ps in ``shift``).
+- The own checks: tree 324.8 ps and 65.8 ps, SLVT 4.6%, 63.5% at start and 68.4% routed, eight chains flushed through one copy and two stacked copies, the link in both modes, models within 1.7 ps, and the pins.
+- The 18 figures of sign-off, among them 72,038 cells at synthesis, 9,862 um2 of cells, 294,380 um of wire and 23.5 mW.
+
+Since the GDS is R10's, the DRC seeds that ran on R10's GDS hold for R11's: 207 of the 230 windows with no marker.
+
+Release 2.0 is therefore R11's build of 9ce8ede. The models and the model check of 9ce8ede time the input checks without derates; their views were written again on R11's database at 97fac90, in run R13 (runs/models-derates.rst).

@@ -101,16 +101,22 @@ set text [string replace $text {*}$span "\n$arc"]
 # less its slack with the derates of the constraints (late data and early clock for setup, early data and late clock
 # for hold), measured on the netlist for each launching transition and capturing clock. Here the derates are still
 # set; the slacks without them are taken further down.
+# the inputs that carry checks: every input but the clocks and the inputs held by case analysis in the functional
+# mode that the models are written in
+proc checked_inputs {} {
+  global clock_ports
+  return [lmap port [all_inputs] {
+    set name [get_full_name $port]
+    expr {[dict exists $clock_ports $name] || $name in {scan_en test_mode} ? [continue] : $port}
+  }]
+}
+
 proc input_slacks {} {
-  global clock_ports constant_inputs
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
   set found {}
-  foreach port [all_inputs] {
+  foreach port [checked_inputs] {
     set name [get_full_name $port]
-    if {[dict exists $clock_ports $name] || $name in $constant_inputs} {
-      continue
-    }
     foreach rf {rise fall} {
       foreach side {max min} {
         foreach end [find_timing_paths -${rf}_from $port -path_delay $side -group_path_count 1000 \
@@ -133,8 +139,6 @@ foreach clock [all_clocks] {
     dict set clock_ports [get_full_name $source] [get_name $clock]
   }
 }
-# held by case analysis in the functional mode that the models are written in
-set constant_inputs {scan_en test_mode}
 set derated_slacks [input_slacks]
 
 # The rest is measured as the model writer sees the design, without derates and port loads.
@@ -289,11 +293,8 @@ foreach port $reset_inputs {
 set underated_slacks [input_slacks]
 set moved 0
 set largest {setup {0.0 -} hold {0.0 -}}
-foreach port [all_inputs] {
+foreach port [checked_inputs] {
   set name [get_full_name $port]
-  if {[dict exists $clock_ports $name] || $name in $constant_inputs} {
-    continue
-  }
   set span [pin_span $text $name]
   set block [string range $text {*}$span]
   set groups [timing_groups $block]
